@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_views import Report, read_def, read_lef
+
 SRAM = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.5
@@ -20,109 +22,7 @@ CORE_CHAINS = 8
 CHAIN_BALANCE = 0.10
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
-failures = []
-
-
-def report(ok, item, detail):
-    print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
-    if not ok:
-        failures.append(item)
-
-
-# LEF: sizes and pin directions
-def read_lef(paths):
-    cells = {}
-    for path in paths:
-        name = None
-        pin = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    cells[name] = {"size": (0.0, 0.0), "pins": {}}
-                elif name and words[0] == "SIZE":
-                    cells[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                elif name and pin and words[0] == "DIRECTION":
-                    cells[name]["pins"][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-    return cells
-
-
-# DEF: statements end with ';'
-def statements(path):
-    section = None
-    buffer = []
-    with open(path) as def_file:
-        for line in def_file:
-            stripped = line.strip()
-            if not stripped or stripped.startswith("#"):
-                continue
-            if section is None:
-                head = stripped.split()[0]
-                if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
-                    section = head
-                    continue
-                yield None, stripped
-                continue
-            if stripped.startswith("END " + section):
-                section = None
-                continue
-            buffer.append(stripped)
-            if stripped.endswith(";"):
-                yield section, " ".join(buffer)
-                buffer = []
-
-
-def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special": [], "blockages": [], "units": 1000}
-    for section, text in statements(path):
-        if section is None:
-            words = text.split()
-            if words[0] == "UNITS":
-                design["units"] = float(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [float(n) for n in re.findall(r"-?\d+\.?\d*", text)]
-                design["die"] = numbers[:4]
-        elif section == "COMPONENTS":
-            match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
-            if match:
-                name, master, _, x, y, orient = match.groups()
-                design["components"][name] = (master, float(x), float(y), orient)
-            else:
-                name, master = text.split()[1:3]
-                design["components"][name] = (master, None, None, None)
-        elif section == "PINS":
-            name = text.split()[1]
-            layer = re.search(r"\+ LAYER (\S+)", text)
-            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
-            use = re.search(r"\+ USE (\S+)", text)
-            design["pins"][name] = {
-                "layers": set(re.findall(r"\+ LAYER (\S+)", text)),
-                "layer": layer.group(1) if layer else None,
-                "at": (float(place.group(1)), float(place.group(2))) if place else None,
-                "use": use.group(1) if use else "SIGNAL",
-            }
-        elif section == "NETS":
-            name = text.split()[1]
-            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
-        elif section == "SPECIALNETS":
-            name = text.split()[1]
-            for layer, width, points in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+) (?:\+ SHAPE \S+ )?((?:\( [^)]* \) ?)+)", text):
-                coords = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", points)
-                if float(width) > 0 and len(coords) >= 2:
-                    design["special"].append((name, layer, float(width), coords))
-        elif section == "BLOCKAGES":
-            if "PLACEMENT" in text:
-                corners = re.findall(r"\( (-?\d+) (-?\d+) \)", text)
-                box = [float(value) for corner in corners[:2] for value in corner]
-                design["blockages"].append(("SOFT" in text, "COMPONENT" in text, box))
-    return design
+report = Report()
 
 
 # Settings: make variables of config.mk, with $(FLOW_DIR) resolved
@@ -332,8 +232,8 @@ def main():
     # Scan chains
     check_chains(design, cells, boxes, s1_top, s2_east)
 
-    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
-    return 1 if failures else 0
+    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({len(report.failures)} failed)")
+    return 1 if report.failures else 0
 
 
 def check_chains(design, cells, boxes, s1_top, s2_east):

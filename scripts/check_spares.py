@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_views import Report, read_def, read_lef
+
 REACH = 100.0
 SHARE = (1.5, 2.5)
 KINDS = {
@@ -25,66 +27,7 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9]+)$")
 PHYSICAL_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 PHYSICAL_NAMES = re.compile(r"^sg13g2_(fill|decap|antenna)")
 
-failures = []
-
-
-def report(ok, item, detail):
-    print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
-    if not ok:
-        failures.append(item)
-
-
-def read_lef(paths):
-    cells = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    cells[name] = {"size": (0.0, 0.0), "class": ""}
-                elif name and words[0] == "CLASS":
-                    cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif name and words[0] == "SIZE":
-                    cells[name]["size"] = (float(words[1]), float(words[3]))
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-    return cells
-
-
-def read_components(path):
-    units = None
-    components = []
-    section = False
-    statement = ""
-    with open(path) as def_file:
-        for line in def_file:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                units = float(words[3])
-            elif words[0] == "COMPONENTS":
-                section = True
-            elif words[:2] == ["END", "COMPONENTS"]:
-                break
-            elif section:
-                statement += " " + line.strip()
-                if statement.rstrip().endswith(";"):
-                    match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
-                    if match:
-                        name, master, _, x, y, orient = match.groups()
-                        components.append((name.replace("\\", ""), master, int(x), int(y), orient))
-                    else:
-                        name = statement.split()[1]
-                        components.append((name, statement.split()[2], None, None, None))
-                    statement = ""
-    if units is None:
-        raise ValueError(f"{path}: no UNITS statement")
-    return units, components
+report = Report()
 
 
 def main():
@@ -97,7 +40,10 @@ def main():
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
-    units, components = read_components(args.def_file)
+    design = read_def(args.def_file)
+    units = design["units"]
+    components = [(name.replace("\\", ""), master, x, y, orient)
+                  for name, (master, x, y, orient) in design["components"].items()]
 
     unplaced = [name for name, _, x, _, _ in components if x is None]
     report(not unplaced, "placement", f"{len(unplaced)} components unplaced" +
@@ -193,13 +139,13 @@ def main():
 
 
 def finish(args, figures):
-    figures["failed"] = failures
+    figures["failed"] = report.failures
     if args.out:
         with open(args.out, "w") as out:
             json.dump(figures, out, indent=1)
             out.write("\n")
-    print(f"check_spares: {'FAIL (' + str(len(failures)) + ' failed)' if failures else 'PASS'}")
-    return 1 if failures else 0
+    print(f"check_spares: {'FAIL (' + str(len(report.failures)) + ' failed)' if report.failures else 'PASS'}")
+    return 1 if report.failures else 0
 
 
 if __name__ == "__main__":
