@@ -12,17 +12,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round(10.0 * $dbu)}]
 
 # Street bounds and the north row of S1 from the placed macros
-set interleaver_east 0
-set tables_top 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[string match *u_bank* [$inst getName]]} {
-    set interleaver_east [expr {max($interleaver_east, [$box xMax])}]
-  } else {
-    set tables_top [expr {max($tables_top, [$box yMax])}]
-  }
-}
+source [file join [file dirname [info script]] streets.tcl]
+lassign [street_bounds $block] interleaver_east tables_top
 
 # Macros of S1's north row in the east half, as {x0 x1 y0}
 set north_row {}

@@ -11,6 +11,7 @@
 # away from them.
 
 source [file join [file dirname [info script]] clock_root.tcl]
+source [file join [file dirname [info script]] streets.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,19 +25,13 @@ proc dbu {microns} {
 }
 
 # Street bounds from the placed macros
-set interleaver_east 0
-set tables_top 0
+lassign [street_bounds $block] interleaver_east tables_top
+
+# Capture strip on the pin edge of each macro
 set capture_groups {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[string match *u_bank* [$inst getName]]} {
-    set interleaver_east [expr {max($interleaver_east, [$box xMax])}]
-  } else {
-    set tables_top [expr {max($tables_top, [$box yMax])}]
-  }
-
-  # Capture strip on the pin edge
   if {[$inst getOrient] eq "MX"} {
     set y0 [expr {[$box yMax] + [dbu $halo]}]
     set y1 [expr {$y0 + [dbu $strip_depth]}]

@@ -46,17 +46,8 @@ foreach row [$block getRows] {
 }
 
 # Street bounds from the placed macros, as the regions use them
-set interleaver_east 0
-set tables_top 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[string match *u_bank* [$inst getName]]} {
-    set interleaver_east [expr {max($interleaver_east, [$box xMax])}]
-  } else {
-    set tables_top [expr {max($tables_top, [$box yMax])}]
-  }
-}
+source [file join [file dirname [info script]] streets.tcl]
+lassign [street_bounds $block] interleaver_east tables_top
 set apb_group [$block findGroup apb_logic]
 set apb_box [lindex [[$block findRegion apb_logic] getBoundaries] 0]
 
