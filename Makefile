@@ -20,10 +20,10 @@ SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/txenc_func.sdc flow/tracks.tcl flow/routing_layers.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/txenc_func.sdc flow/tracks.tcl flow/routing_layers.tcl flow/streets.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/clock_root.tcl flow/pins.tcl flow/rows.tcl \
   flow/pdn.tcl flow/export.tcl
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/keepout_registers.tcl flow/clock_root.tcl flow/port_buffers.tcl
+PLACE_SCRIPTS := flow/config.mk flow/streets.tcl flow/scan_stitch.tcl flow/spares.tcl flow/keepout_registers.tcl flow/clock_root.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/config.mk flow/back_end.mk flow/txenc_func.sdc flow/clock_trunk.tcl flow/cts_repair.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/routing_layers.tcl flow/route_capacity.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
@@ -178,7 +178,7 @@ check-clock: $(RESULTS)/6_final.odb
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	signoff run signoff/txenc.toml -j $(THREADS) || status=1; \
+	signoff run signoff/txenc.toml --record -j $(THREADS) || status=1; \
 	$(MAKE) -k lec check-floorplan check-spares check-clock xprop-sim \
 	  scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
