@@ -22,7 +22,7 @@ SLOW_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRA
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/txenc_func.sdc flow/tracks.tcl flow/routing_layers.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/clock_root.tcl flow/pins.tcl flow/rows.tcl \
-  flow/pdn.tcl flow/export.tcl
+  flow/pdn.tcl flow/export.tcl flow/status_hooks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/keepout_registers.tcl flow/clock_root.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/config.mk flow/back_end.mk flow/txenc_func.sdc flow/clock_trunk.tcl flow/cts_repair.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/routing_layers.tcl flow/route_capacity.tcl
@@ -164,6 +164,13 @@ xprop-sim:
 	python3 scripts/xprop_sim.py $(if $(XPROP_RTL_DIR),--rtl-dir $(XPROP_RTL_DIR)) \
 	  --bench tb/xprop_tb.sv --out $(XPROP_OUT) --sim "$(SIM_RUN)"
 
+# Cells kept for Rev B in STATUS, with their connections, in the placed design
+HOOKS_DEF ?= $(RESULTS)/3_place.def
+
+.PHONY: check-hooks
+check-hooks: $(RESULTS)/3_place.odb
+	python3 scripts/check_hooks.py --def $(HOOKS_DEF) --liberty $(SLOW_LIBS)
+
 # Spare cells of the final layout against the Rev B targets
 check-spares: $(RESULTS)/6_final.odb
 	python3 scripts/check_spares.py --def $(RESULTS)/6_final.def --lef $(CELL_LEFS) --out $(BUILD)/spares.json
@@ -179,8 +186,8 @@ check-clock: $(RESULTS)/6_final.odb
 signoff: gds
 	@status=0; \
 	signoff run signoff/txenc.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k lec check-floorplan check-spares check-clock xprop-sim \
-	  scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) -k lec check-floorplan check-spares check-clock check-hooks xprop-sim \
+	  scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v HOOKS_DEF=$(RESULTS)/6_final.def || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
 check-tools:
@@ -194,7 +201,7 @@ check-tools:
 ci:
 	@status=0; \
 	signoff run signoff/txenc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS) || status=1; \
-	$(MAKE) -k place lec early check-floorplan scan-sim xprop-sim || status=1; \
+	$(MAKE) -k place lec early check-floorplan check-hooks scan-sim xprop-sim || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; echo "ci: PASS"
 
 clean:

@@ -8,6 +8,7 @@
     "rtl/txenc_sram.sv",
     "rtl/txenc_apb_fifo.sv",
     "rtl/txenc_apb.sv",
+    "rtl/txenc_status_hook.sv",
     "rtl/txenc_regs.sv",
     "rtl/txenc_bist.sv",
     "rtl/txenc_in.sv",

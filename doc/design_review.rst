@@ -135,6 +135,25 @@ Findings
        runs/route_first.rst: routed, slow-corner setup WNS +0.78 ns with no
        failing path, and the remainder loop is not among the worst paths.
        Neither report prints this path's own slack.
+   * - 10
+     - The Rev A provisions for Rev B Change 2 were lost. The reserved
+       STATUS bits [7:4] were constant 0, so synthesis folded their read
+       inputs into the read mux and removed their clear decode, which drove
+       nothing, while equivalence still passed. The metal-only change would
+       then need about 36 gates against the limit of 30.
+     - high
+     - Each line's bit is built from kept cells in txenc_status_hook: a
+       tie-low cell on its own read-mux cell, ORed into read data bit 4 + l,
+       and a clear decode of the STATUS write strobe and write data bit
+       4 + l. Synthesis keeps them by attribute. The floorplan holds them
+       under dont_touch, because dead-logic removal took the clear decodes
+       and tie repair replaced and then merged the ties. Change 2 then takes
+       20 gates and four spare flops, repeaters aside.
+     - ``make check-hooks`` on the placed DEF in CI, and on the final DEF
+       under ``make signoff``. It failed on the placed design before the
+       fix (no cells) and on the placement with the cells but without the
+       floorplan's dont_touch, and fails on tests/cases/hooks_bad.def.
+       Passes on the placed design now.
 
 The review also worked through these parts of the plan and found them sound:
 the symbol timing (8,195 cycles is 37.5% of 21,875, and 16,387 at two tones a

@@ -715,7 +715,9 @@ bit and enabling it. Its first symbol then carries its sync flag. A bit swap
 loads the new counts into the pending plane, sets PEND_DONE, and the symbol
 timer sends the sync flag with the next strobe. PEND_DONE is cleared when the
 swap happens. In Rev A it is status only and the swap happens whatever its
-value.
+value. STATUS bits [7:4] are reserved for the flag SYNC_EARLY of a metal-only
+Rev B. They read 0 and ignore writes, and each is built from kept cells (see
+Rev B provisions).
 
 
 Resets
@@ -1505,12 +1507,96 @@ runs/spares_grid.rst). ``scripts/check_spares.py`` fails on the share only.
      - A per-line sticky flag SYNC_EARLY in STATUS[7:4], cleared by writing
        one, is set when a sync flag arrives while the line's PEND_DONE is 0,
        and that swap is withheld.
-     - PEND_DONE per line, the reserved STATUS bits with tie cells on their
-       read inputs, and the write-one-to-clear decode of STATUS.
+     - PEND_DONE per line, and for each reserved STATUS bit a tie cell on
+       its own read-mux cell and its own write-one-to-clear decode.
 
-Change 2 needs four sticky flags, their set and clear logic and a read path,
-about 25 gates and four core_clk spare flops next to the register file. Its
-behaviour waits for the software team's approval, so Rev A ships without it.
+Synthesis would fold a reserved bit that reads a constant into the read mux,
+and drop a clear decode that nothing reads, so Rev A builds these cells by
+hand in ``txenc_status_hook``, one instance a line
+(``u_regs.gen_hook[l].u_hook``):
+
+.. list-table:: Cells kept for Change 2, line l
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Cell
+     - Kind
+     - Connections in Rev A
+   * - u_tie
+     - sg13g2_tielo
+     - Drives A2 of u_read and nothing else.
+   * - u_read
+     - sg13g2_a21o_1
+     - A1 is the STATUS read select, decoded from the read address register,
+       and B1 carries the other sources of read data bit 4 + l. X feeds the
+       read data register, so the bit reads B1, which is 0 for STATUS.
+   * - u_clear
+     - sg13g2_nand2_1
+     - The STATUS write strobe and write data bit 4 + l. Its output is
+       unread until Rev B.
+
+The instances carry the ``keep`` attribute for synthesis. In layout,
+dead-logic removal took the four clear decodes, and tie repair gave each
+read-mux cell a new tie cell and then merged the four into one, so
+``flow/status_hooks.tcl`` puts the twelve cells and the four tie nets under
+dont_touch before the floorplan starts. ``scripts/check_hooks.py`` (``make
+check-hooks``) finds the cells by name in the placed DEF, in CI, and in the
+final DEF under ``make signoff``. It checks that each tie drives only its
+read-mux cell, that the select comes from the read address register alone and
+the output reaches read data bit 4 + l, and that the clear decode takes the
+address bits of the write word on one input and data bit 4 + l alone on the
+other.
+
+Change 2 is then built per line from one spare cluster beside the line's
+sync flag register (``u_seq.sync_q[l]``). flip is the line's plane flip at a
+symbol start, the D input of ``u_seq.pend_clear[l]``.
+
+.. list-table:: Change 2, line l
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Function
+     - Spare cell
+     - Inputs
+   * - ~(flip & PEND_DONE)
+     - nand2
+     - flip, PEND_DONE[l]
+   * - flip & PEND_DONE, the swap allowed
+     - inv
+     - The nand2. Drives the loads of flip that update plane[l] and the
+       swap mark, in place of flip.
+   * - set = flip & ~PEND_DONE
+     - xor2
+     - flip and the inv
+   * - ~next
+     - a21oi
+     - A1 the flag, A2 u_clear's output, B1 set
+   * - next = set | (flag & ~clear)
+     - nor2
+     - ~next and the cluster's tie-low cell
+   * - SYNC_EARLY[l]
+     - the scan flop
+     - D from the nor2, reset pin moved from the tie to the register
+       file's reset. Q moved onto A2 of u_read in place of u_tie.
+
+That is 5 gates and one spare flop a line, 20 gates and four flops in all
+(24 spare cells), against the limit of 30. The read path and the clear decode
+take only rewiring. A set and a clear in one cycle leave the flag set, as for
+the other sticky bits, and PEND_DONE is still cleared at every sync flag,
+which leaves a withheld line's 0 as it was. Without the kept cells, the
+change would also need the four read-mux inputs (about two gates each), a
+STATUS write decode (about four) and the four clear decodes, about 36 gates.
+
+The count leaves out repeaters. The placer puts the sequencer's registers of
+some lines next to the register file and those of others about 1.5 mm south
+of it, by S1 (lines 1 and 2 in the placed layout of the current RTL). For
+such a line PEND_DONE, the clear decode's output and the flag's Q cross that
+distance, and the allowed flip runs on to the plane and swap-mark registers.
+Each long wire may need a pair of spare inverters, which the Rev B layout's
+timing decides, so the 6 cells of margin are not assured.
+
+Change 2's behaviour waits for the software team's approval, so Rev A ships
+without it.
 
 
 RTL freeze

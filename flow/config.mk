@@ -32,6 +32,10 @@ export SDC_FILE = $(FLOW_DIR)/txenc_func.sdc
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+# The cells kept for Rev B in STATUS are held before dead logic and ties are
+# repaired.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/status_hooks.tcl
+
 # The core holds the first synthesis (6.993 mm2 of macros and cells) at 53%,
 # at 4:3: 8,738 sites by 832 rows. The margin of 32 sites and 4 rows leaves
 # room for the pins.

@@ -237,6 +237,28 @@ module txenc_regs
     end
   end
 
+  // Reserved STATUS bits [7:4]
+  // Each bit reads a tie cell through kept cells, and its clear decode is kept
+  // unread, so that a metal-only change finds both.
+  logic             read_status;
+  logic [31:0]      read_data;
+  logic [LINES-1:0] status_clear_n;
+
+  assign read_status = ~read_addr[5] & (read_addr[2:0] == 3'd2);
+  assign read_data[31:4 + LINES] = read_value[31:4 + LINES];
+  assign read_data[3:0] = read_value[3:0];
+
+  for (genvar l = 0; l < LINES; l++) begin : gen_hook
+    txenc_status_hook u_hook (
+      .read_select  (read_status),
+      .read_other   (read_value[4 + l]),
+      .read_value   (read_data[4 + l]),
+      .write_select (write_status),
+      .write_data   (creg_wr_data[4 + l]),
+      .clear_n      (status_clear_n[l])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       creg_rd_ack <= 1'b0;
@@ -244,7 +266,7 @@ module txenc_regs
     end else begin
       creg_rd_ack <= read_pending;
       if (read_pending) begin
-        creg_rd_data <= read_value;
+        creg_rd_data <= read_data;
       end
     end
   end
