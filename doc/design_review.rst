@@ -135,6 +135,22 @@ Findings
        runs/route_first.rst: routed, slow-corner setup WNS +0.78 ns with no
        failing path, and the remainder loop is not among the worst paths.
        Neither report prints this path's own slack.
+   * - 10
+     - Padding each region of D bytes to whole words left a ring of only
+       9,216 bytes at D = 9, against 16 KB a line. At D = 9, I = 64 and
+       8,192 tones at 11 bits the ring rule needs 11,320 bytes, so fr_ready
+       fell before the symbol was in and the line never staged it.
+     - high
+     - Every ring is unpadded, 16,384 bytes for every D, with each aligned
+       group of four words in four banks. At the depths where the plain
+       word order puts a beat's bytes into one or two banks, the line takes
+       a skewed bank order, chosen by a bank mapping analysis. A bank takes
+       at most two words of a beat a cycle, and the rest wait a cycle.
+     - test=ring_full, its last part: D = 24 and I = 127 over three
+       symbols past the ring's end, then D = 9, I = 64 at 11 bits, staged
+       and sent with latency 8. Failed before the fix with the line not
+       staged at 8,740 of 10,616 framer bytes, passes after it
+       (runs/ilv_rates.rst).
 
 The review also worked through these parts of the plan and found them sound:
 the symbol timing (8,195 cycles is 37.5% of 21,875, and 16,387 at two tones a
@@ -186,6 +202,8 @@ their own:
   which raised strobe to first tone from 6 to 8 cycles, the limit.
 * The interleaver writes the bytes of a beat that share a bank word as one
   masked write, with four-entry queues per bank.
+* The interleaver rings are unpadded, 16,384 bytes for every D, with a
+  skewed bank order at some depths in place of the region rings.
 * The power grid has no Metal5 in the cell area, because the planned straps
   could not be built there.
 * The channels between the macro columns are 160, 120 and 60 um wide in place

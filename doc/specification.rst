@@ -10,8 +10,8 @@ cycle. The line card chip carries four copies for its 16 lines.
 
 The block is built in IHP SG13G2 as one flat level, ``txenc``, with twelve
 RM_IHPSG13_1P_2048x64_c2_bm_bist SRAM macros. The plan estimated about 31,000
-cells. Synthesis of the current RTL gives 61,684 logic cells (67,974 with
-buffers and ties, runs/place_resetdist.rst), so the estimate was exceeded,
+cells. Synthesis of the current RTL gives 58,639 logic cells (64,672 with
+buffers and ties, runs/ilv_rates.rst), so the estimate was exceeded,
 mostly in the interleaver and the Reed-Solomon encoder (see Mapper width
 below). It runs
 on core_clk at 87.5 MHz (11.428 ns) and has an APB register port on its own
@@ -219,51 +219,28 @@ Rings
 
 Each line owns word addresses 512l to 512l + 511 in each of the four banks,
 so address bits [10:9] are the line number. Byte lane b of a word is bits
-[8b+7:8b]. The ring has one of two layouts.
-
-For D up to 8 the ring is linear, with a capacity CAP of 16,384 bytes.
+[8b+7:8b]. Every line's ring holds CAP = 16,384 bytes, whatever its I and D.
 Position P maps to
 
-* q = P mod 16384 and word w = floor(q / 8),
-* bank w mod 4, address 512l + floor(w / 4), byte lane q mod 8.
+* q = P mod 16384 and word w = floor(q / 8), with bits w[10:0],
+* address 512l + floor(w / 4), byte lane q mod 8,
+* bank w[1:0], or on a skewed line bank w[1:0] xor (w2 xor w3, w3 xor w7),
+  the first term being bank bit 1.
 
-For D above 8 the ring is divided into regions of D bytes, each padded to
-C = ceil(D/8) words. There are G = floor(512/C) groups of four regions, so
-NREG = 4G regions and CAP = D NREG bytes. Position P maps to
+A line is skewed when D is 16, 17, 30 to 35, 48, 49 or 59 to 64, and neither
+I nor D is 1. Either way, each aligned group of four words lies in four
+different banks, and any two consecutive words lie in two different banks, so
+sequential reads can always take two words a cycle. As an example, position
+100 of line 0 is word 12, address 3, lane 4, in bank 0 when the line is plain
+and in bank 1 when it is skewed.
 
-* region r = floor(P/D) mod NREG, offset o = P mod D, word c = floor(o/8),
-* bank (r + c) mod 4, address 512l + floor(r/4) C + c, byte lane o mod 8.
-
-Every group of four regions fills exactly C words of each bank. The four bytes
-of one beat within one block fall in four consecutive regions at the same
-offset, so they go to four different banks in one cycle, each as a byte write
-with the bit mask. For D up to 8 the four bytes of a beat lie in at most four
-consecutive words. A beat that spans two blocks can put two bytes in one
-bank, which the write queues absorb. As an example, D = 9 has C = 2 and
-NREG = 1,024, and position 100 of line 0 is region 11, offset 1, bank 3,
-address 4, lane 1.
-
-.. list-table:: Ring capacity
-   :header-rows: 1
-
-   * - D
-     - 1 to 8
-     - 9
-     - 16
-     - 24
-     - 33
-     - 64
-   * - CAP, bytes
-     - 16,384
-     - 9,216
-     - 16,384
-     - 16,320
-     - 13,464
-     - 16,384
-
-The capacity is 16,384 bytes where C divides 512 (D up to 8, 16, 32 and 64),
-and a little less for other multiples of 8. Its smallest value is 9,216 at
-D = 9.
+The skew is there for the write rate. The four bytes of a beat within one
+block lie D bytes apart, so at D = 16 they fall in words w, w + 2, w + 4 and
+w + 6, which in plain word order are two words in each of two banks, beat
+after beat, and at D = 32 and 64 all four fall in one bank. The depths listed
+are those at which the skewed order writes faster than the plain one, from
+the bank mapping analysis in runs/ilv_rates.rst. With I = 1 or D = 1 the
+positions run in byte order and the line is never skewed.
 
 Ring rule
 ---------
@@ -296,6 +273,10 @@ while it waits for framer bytes, and the throughput and latency targets do not
 apply. For every legal I and D the capacity exceeds the span plus the margin,
 so a line never locks up.
 
+For example, at D = 9 and I = 64 a table of 8,192 tones at 11 bits gives
+B = 86,012 and S = 10,752, so the rule needs 10,752 + 504 + 64 = 11,320
+bytes, which the ring holds. It is test=ring_full's last symbol.
+
 Banks, writes and reads
 -----------------------
 
@@ -310,52 +291,91 @@ before its turn.
 
 The bytes of one beat that fall in one word of one bank are written together,
 as one write with the bit mask. A beat therefore makes one to four bank
-writes. With D = 1 its four bytes usually share a word, and in a region ring
-(D above 8) they fall in four different banks. A bank gets at most two writes
-from one beat, one for each interleaver block that the beat touches. Each
-bank has a write queue of four entries, and a bank writes the head of its
-queue in every cycle in which no read claims it. When a queue lacks room for
-a beat, the interleaver holds the Reed-Solomon output, and the shared input
-buffer fills.
+writes. With D = 1 its four bytes usually share a word, and from D = 8 on
+they lie in four different words. A bank takes at most two words of a beat
+in one cycle. When a third word of the beat falls in the same bank, the bytes
+before it are queued and the rest follow in the next cycle. Each bank has a
+write queue of four entries, and a bank writes the head of its queue in every
+cycle in which no read claims it. When a queue lacks room for a beat, the
+interleaver holds the Reed-Solomon output, and the shared input buffer
+fills.
 
-The input rate of the unit therefore depends on the configuration, as the
-table below gives it. The rates were measured in simulation when the write
-merge went in (commit 87caf6a) and have no run record of their own. They are
-not terms of ``fr_ready``, which the ring rule and ``ring_ok`` govern.
+The input rate of the unit therefore depends on the configuration. We
+measured it for one line alone, from an empty ring, with the framer offering
+a beat every cycle and only the packer reading (test=ilv_rates, which is not
+in the bench list, runs/ilv_rates.rst). The rate is not a term of
+``fr_ready``, which the ring rule and ``ring_ok`` govern.
 
-.. list-table:: Interleaver input rate
+.. list-table:: Interleaver input rate, bytes a cycle
    :header-rows: 1
-   :widths: 45 55
 
-   * - Configuration
-     - Input rate
-   * - D up to 5, I at least 4, the active line reading
-     - one beat (4 bytes) a cycle
-   * - D of 8 or more, the reader running
-     - about 3 bytes a cycle, since every beat makes four bank writes
-   * - I = 3
-     - at most 3 bytes a cycle
-   * - I = 2
-     - at most 2 bytes a cycle
+   * - D
+     - I = 2
+     - I = 3
+     - Large I
+     - Largest I of the ring rule at full load
+   * - 1
+     - 4.00
+     - 4.00
+     - 4.00 (I = 253)
+     -
+   * - 5
+     - 2.00
+     - 3.00
+     - 4.00 (I = 253)
+     -
+   * - 8
+     -
+     - 3.00
+     - 3.97 (I = 253)
+     -
+   * - 9
+     - 2.00
+     -
+     - 3.98 (I = 253)
+     - 3.99 (I = 185)
+   * - 16
+     -
+     - 3.00
+     - 3.86 (I = 253)
+     - 3.82 (I = 99)
+   * - 24
+     -
+     -
+     - 4.00 (I = 253)
+     - 3.86 (I = 65)
+   * - 64
+     -
+     - 2.92
+     - 2.77 (I = 253)
+     - 2.90 (I = 23)
 
 At I = 2 and 3 a beat can reach three interleaver blocks, and such a beat is
-taken over two cycles. At the worst load of four lines of 8,192 tones at 15
-bits a symbol carries about 15,360 bytes a line, so the framer must deliver
-61,440 bytes in 21,875 cycles, 2.81 bytes a cycle. Four lines with D of 8 or
-more at that load therefore leave almost no margin on input, which has not
-been measured.
+taken over two cycles. The bank mapping analysis gives 2.85 bytes a cycle as
+the lowest write rate over every D and every I from 4 up, at D = 64. At the
+worst load of four lines of 8,192 tones at 15 bits a symbol carries about
+15,360 bytes a line, so the framer must deliver 61,440 bytes in 21,875
+cycles, 2.81 bytes a cycle. Four lines at D = 64 at that load would leave
+almost no margin on input, since the reads also take bank cycles. The table
+gives the rate without them, and the rate during a turn has not been
+measured.
 
 .. list-table:: Bank budget per symbol, each bank, worst load
    :header-rows: 1
 
    * - Use
      - Bank cycles
-   * - Writes, at most one per byte, spread over the banks
+   * - Writes, at most one per byte, a quarter of them in each bank
      - up to 15,360
    * - Word reads, one or two words a cycle over the banks
      - 1,920 to 3,840
    * - Total, against 21,875
      - up to 79% to 88%
+
+Every aligned group of four words spans the four banks, so a line's 15,360
+bytes, which cover most of its ring, are written a quarter to each bank over
+the symbol, whichever order the line uses. Within a few beats a bank can get
+more than its quarter, which the queues absorb.
 
 
 Tone tables

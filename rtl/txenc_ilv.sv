@@ -2,9 +2,9 @@
 //
 // Byte n = kI + j of a line goes to ring position P = kI + jD, and the line's output
 // stream reads the positions in order from P0 = (I-1)D. Each line owns a quarter of
-// each of the four banks: a linear ring of words for D up to 8, and regions of D bytes
-// (padded to whole words, word c of region r in bank (r + c) mod 4) above that, so the
-// four bytes of a beat go to four banks. The bytes of a beat that share a word make one
+// each of the four banks, a ring of 16,384 bytes in which every aligned group of four
+// words lies in four banks, in plain word order or, at depths whose beats would keep to
+// one or two banks, in a skewed order. The bytes of a beat that share a word make one
 // masked write, writes wait in a small queue per bank, reads go first, and each line's
 // packer hands out its stream in 64-bit chunks.
 
@@ -50,20 +50,12 @@ module txenc_ilv
   // Ring geometry
   logic [LINES-1:0][7:0]  set_i;
   logic [LINES-1:0][6:0]  set_d;
-  logic [LINES-1:0]       cfg_region;
   logic [LINES-1:0]       cfg_identity;
-  logic [LINES-1:0][3:0]  cfg_dstep;
-  logic [LINES-1:0][3:0]  cfg_words;
-  logic [LINES-1:0][9:0]  cfg_wrap;
-  logic [LINES-1:0][10:0] cfg_group4;
-  logic [LINES-1:0][3:0]  cfg_tail;
-  logic [LINES-1:0]       region;
+  logic [LINES-1:0][6:0]  cfg_dstep;
+  logic [LINES-1:0]       cfg_skew;
   logic [LINES-1:0]       identity;
-  logic [LINES-1:0][3:0]  dstep;
-  logic [LINES-1:0][3:0]  words;
-  logic [LINES-1:0][9:0]  wrap;
-  logic [LINES-1:0][10:0] group4;
-  logic [LINES-1:0][3:0]  tail;
+  logic [LINES-1:0][6:0]  dstep;
+  logic [LINES-1:0]       skew;
 
   // Line start
   logic [LINES-1:0] running;
@@ -74,11 +66,6 @@ module txenc_ilv
   logic [1:0]       init_line;
   logic [14:0]      init_p0;
   logic [15:0]      init_slack;
-  logic [8:0]       init_g0;
-  logic [1:0]       init_s0;
-  logic [5:0]       init_ir;
-  logic [1:0]       init_iqs;
-  logic [5:0]       init_iqc;
 
   // Write path
   logic             take_valid;
@@ -86,13 +73,13 @@ module txenc_ilv
   logic [2:0]       take_bytes;
   logic             s2_valid;
   logic [1:0]       s2_line;
-  logic [2:0]       s2_bytes;
   logic [3:0]       s2_slot;
   logic [3:0][1:0]  s2_bank;
   logic [3:0][8:0]  s2_addr;
   logic [3:0][2:0]  s2_lane;
   logic [3:0][7:0]  s2_byte;
   logic             s2_take;
+  logic [3:0]       s2_sent;
   logic [3:0][1:0]        push;
   logic [3:0][1:0][10:0]  push_addr;
   logic [3:0][1:0][3:0]   push_member;
@@ -102,6 +89,7 @@ module txenc_ilv
   logic [3:0][3:0][7:0]   store_byte;
   logic                   enq_valid;
   logic [1:0]             enq_line;
+  logic [2:0]             enq_bytes;
   logic [2:0]             enq_entries;
   logic [3:0]             pop;
   logic [3:0]             head_valid;
@@ -144,19 +132,15 @@ module txenc_ilv
   logic [3:0][63:0] cmd_bm;
 
   // Line settings change only while the line is disabled, and a line starts some cycles
-  // after its enable rises, so we register them and their ring geometry to keep the
+  // after its enable rises, so we register them and their ring settings to keep the
   // settings registers out of the address paths.
   for (genvar l = 0; l < LINES; l++) begin : g_cfg
     txenc_ilv_cfg u_cfg (
       .ival     (ilv_i[l]),
       .dval     (ilv_d[l]),
-      .region   (cfg_region[l]),
       .identity (cfg_identity[l]),
       .dstep    (cfg_dstep[l]),
-      .words    (cfg_words[l]),
-      .wrap     (cfg_wrap[l]),
-      .group4   (cfg_group4[l]),
-      .tail     (cfg_tail[l])
+      .skew     (cfg_skew[l])
     );
   end
 
@@ -164,23 +148,15 @@ module txenc_ilv
     if (!rst_n) begin
       set_i <= '0;
       set_d <= '0;
-      region <= '0;
       identity <= '0;
       dstep <= '0;
-      words <= '0;
-      wrap <= '0;
-      group4 <= '0;
-      tail <= '0;
+      skew <= '0;
     end else begin
       set_i <= ilv_i;
       set_d <= ilv_d;
-      region <= cfg_region;
       identity <= cfg_identity;
       dstep <= cfg_dstep;
-      words <= cfg_words;
-      wrap <= cfg_wrap;
-      group4 <= cfg_group4;
-      tail <= cfg_tail;
+      skew <= cfg_skew;
     end
   end
 
@@ -193,20 +169,12 @@ module txenc_ilv
     .line_en    (line_en),
     .ilv_i      (set_i),
     .ilv_d      (set_d),
-    .region     (region),
-    .words      (words),
-    .group4     (group4),
     .drained    (drained),
     .running    (running),
     .init_valid (init_valid),
     .init_line  (init_line),
     .init_p0    (init_p0),
-    .init_slack (init_slack),
-    .init_g0    (init_g0),
-    .init_s0    (init_s0),
-    .init_ir    (init_ir),
-    .init_iqs   (init_iqs),
-    .init_iqc   (init_iqc)
+    .init_slack (init_slack)
   );
 
   txenc_ilv_wgen u_wgen (
@@ -220,30 +188,24 @@ module txenc_ilv
     .rs_two      (rs_two),
     .running     (running),
     .ilv_i       (set_i),
-    .ilv_d       (set_d),
-    .region      (region),
     .identity    (identity),
     .dstep       (dstep),
-    .words       (words),
-    .wrap        (wrap),
+    .skew        (skew),
     .init_valid  (init_valid),
     .init_line   (init_line),
-    .init_ir     (init_ir),
-    .init_iqs    (init_iqs),
-    .init_iqc    (init_iqc),
     .take_valid  (take_valid),
     .take_line   (take_line),
     .take_bytes  (take_bytes),
     .held_lines  (held_lines),
     .s2_valid    (s2_valid),
     .s2_line     (s2_line),
-    .s2_bytes    (s2_bytes),
     .s2_slot     (s2_slot),
     .s2_bank     (s2_bank),
     .s2_addr     (s2_addr),
     .s2_lane     (s2_lane),
     .s2_byte     (s2_byte),
-    .s2_take     (s2_take)
+    .s2_take     (s2_take),
+    .s2_sent     (s2_sent)
   );
 
   txenc_ilv_wmerge u_merge (
@@ -257,6 +219,7 @@ module txenc_ilv
     .s2_lane     (s2_lane),
     .s2_byte     (s2_byte),
     .s2_take     (s2_take),
+    .s2_sent     (s2_sent),
     .running     (running),
     .tag         (tag),
     .queue_free  (queue_free),
@@ -270,6 +233,7 @@ module txenc_ilv
     .store_byte  (store_byte),
     .enq_valid   (enq_valid),
     .enq_line    (enq_line),
+    .enq_bytes   (enq_bytes),
     .enq_entries (enq_entries)
   );
 
@@ -307,7 +271,7 @@ module txenc_ilv
     .take_bytes  (take_bytes),
     .enq_valid   (enq_valid),
     .enq_line    (enq_line),
-    .enq_bytes   (s2_bytes),
+    .enq_bytes   (enq_bytes),
     .enq_entries (enq_entries),
     .pop         (pop),
     .pop_line    (pop_line),
@@ -327,15 +291,10 @@ module txenc_ilv
     .bist_active (bist_active),
     .running     (running),
     .active_line (active_line),
-    .region      (region),
-    .words       (words),
-    .wrap        (wrap),
-    .tail        (tail),
+    .skew        (skew),
     .init_valid  (init_valid),
     .init_line   (init_line),
     .init_p0     (init_p0[13:0]),
-    .init_g0     (init_g0),
-    .init_s0     (init_s0),
     .avail       (avail),
     .credit      (credit),
     .head_valid  (head_valid),

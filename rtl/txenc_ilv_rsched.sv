@@ -17,16 +17,11 @@ module txenc_ilv_rsched
   input  logic [LINES-1:0]           running,
   input  logic [1:0]                 active_line,
 
-  input  logic [LINES-1:0]           region,
-  input  logic [LINES-1:0][3:0]      words,
-  input  logic [LINES-1:0][9:0]      wrap,
-  input  logic [LINES-1:0][3:0]      tail,
+  input  logic [LINES-1:0]           skew,
 
   input  logic                       init_valid,
   input  logic [1:0]                 init_line,
   input  logic [13:0]                init_p0,
-  input  logic [8:0]                 init_g0,
-  input  logic [1:0]                 init_s0,
 
   input  logic [LINES-1:0][15:0]     avail,
   input  logic [LINES-1:0][6:0]      credit,
@@ -63,9 +58,6 @@ module txenc_ilv_rsched
   logic [LINES-1:0][WIN-1:0][14:0] win_word;
   logic [LINES-1:0][2:0]          win_count;
   logic [LINES-1:0][10:0]         next_word;
-  logic [LINES-1:0][8:0]          next_g;
-  logic [LINES-1:0][1:0]          next_s;
-  logic [LINES-1:0][2:0]          next_c;
   logic [LINES-1:0]               fresh;
   logic [LINES-1:0][2:0]          first_start;
   logic [LINES-1:0][2:0]          ready_words;
@@ -109,30 +101,9 @@ module txenc_ilv_rsched
   logic [1:0] tag2_bank_b;
   logic [3:0] tag2_len_b;
 
-  // Word c of region (g, s)
-  function automatic logic [14:0] region_word(input logic [8:0] g, input logic [1:0] s,
-                                              input logic [2:0] c, input logic [3:0] cw,
-                                              input logic [3:0] last_len);
-    logic [1:0] bank;
-    logic [8:0] addr;
-    logic [3:0] len;
-    bank = s + c[1:0];
-    addr = g + {6'd0, c};
-    len = ({1'b0, c} == cw - 4'd1) ? last_len : 4'd8;
-    return {bank, addr, len};
-  endfunction
-
-  // Next region
-  function automatic logic [10:0] region_inc(input logic [8:0] g, input logic [1:0] s,
-                                             input logic [3:0] cw, input logic [9:0] gc);
-    logic [9:0] g_up;
-    g_up = {1'b0, g} + {6'd0, cw};
-    if (s != 2'd3) begin
-      return {g, s + 2'd1};
-    end else if (g_up == gc) begin
-      return {9'd0, 2'd0};
-    end
-    return {g_up[8:0], 2'd0};
+  // Bank of ring word w, as the write side places it
+  function automatic logic [1:0] word_bank(input logic [10:0] w, input logic skewed);
+    return w[1:0] ^ ({w[2] ^ w[3], w[3] ^ w[7]} & {2{skewed}});
   endfunction
 
   // Words ready to read: written, and room in the packer
@@ -218,7 +189,7 @@ module txenc_ilv_rsched
     if (a_valid) begin
       sel_word0 <= word0;
       sel_word1 <= word1;
-      sel_start <= region[a_line] ? 3'd0 : 3'(4'd8 - len0);
+      sel_start <= 3'(4'd8 - len0);
     end
   end
 
@@ -316,9 +287,6 @@ module txenc_ilv_rsched
       win_word <= '0;
       win_count <= '0;
       next_word <= '0;
-      next_g <= '0;
-      next_s <= '0;
-      next_c <= '0;
       fresh <= '0;
       first_start <= '0;
       ready_words <= '0;
@@ -328,45 +296,16 @@ module txenc_ilv_rsched
         logic [1:0]  fill;
         logic [14:0] word_x;
         logic [14:0] word_y;
-        logic [10:0] reg1;
-        logic [2:0]  c1;
-        logic [10:0] reg2;
-        logic [2:0]  c2;
-        logic [3:0]  c_sum;
+        logic [10:0] w1;
         logic [5:0]  cum;
         logic [3:0]  ok;
         logic [3:0]  first_len;
 
         // New words from the read pointer
         first_len = fresh[l] ? 4'd8 - {1'b0, first_start[l]} : 4'd8;
-        if (region[l]) begin
-          word_x = region_word(next_g[l], next_s[l], next_c[l], words[l], tail[l]);
-          if ({1'b0, next_c[l]} + 4'd1 < words[l]) begin
-            reg1 = {next_g[l], next_s[l]};
-            c1 = next_c[l] + 3'd1;
-          end else begin
-            reg1 = region_inc(next_g[l], next_s[l], words[l], wrap[l]);
-            c1 = '0;
-          end
-          c_sum = {1'b0, next_c[l]} + 4'd2;
-          if (c_sum < words[l]) begin
-            reg2 = {next_g[l], next_s[l]};
-            c2 = c_sum[2:0];
-          end else begin
-            reg2 = region_inc(next_g[l], next_s[l], words[l], wrap[l]);
-            c2 = 3'(c_sum - words[l]);
-          end
-          word_y = region_word(reg1[10:2], reg1[1:0], c1, words[l], tail[l]);
-        end else begin
-          logic [10:0] w1;
-          w1 = next_word[l] + 11'd1;
-          word_x = {next_word[l][1:0], next_word[l][10:2], first_len};
-          word_y = {w1[1:0], w1[10:2], 4'd8};
-          reg1 = '0;
-          c1 = '0;
-          reg2 = '0;
-          c2 = '0;
-        end
+        w1 = next_word[l] + 11'd1;
+        word_x = {word_bank(next_word[l], skew[l]), next_word[l][10:2], first_len};
+        word_y = {word_bank(w1, skew[l]), w1[10:2], 4'd8};
 
         if (!running[l]) begin
           fill = 2'd0;
@@ -393,17 +332,7 @@ module txenc_ilv_rsched
         if (fill != 2'd0) begin
           fresh[l] <= 1'b0;
         end
-        if (region[l]) begin
-          if (fill == 2'd1) begin
-            {next_g[l], next_s[l]} <= reg1;
-            next_c[l] <= c1;
-          end else if (fill == 2'd2) begin
-            {next_g[l], next_s[l]} <= reg2;
-            next_c[l] <= c2;
-          end
-        end else begin
-          next_word[l] <= next_word[l] + {9'd0, fill};
-        end
+        next_word[l] <= next_word[l] + {9'd0, fill};
 
         // Leading words ready on this cycle's window. The written and credit counts see
         // a read one cycle late, so its bytes start the sum.
@@ -423,9 +352,6 @@ module txenc_ilv_rsched
           fresh[l] <= 1'b1;
           first_start[l] <= init_p0[2:0];
           next_word[l] <= init_p0[13:3];
-          next_g[l] <= init_g0;
-          next_s[l] <= init_s0;
-          next_c[l] <= '0;
         end
       end
     end

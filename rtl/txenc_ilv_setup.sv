@@ -1,9 +1,8 @@
 // Interleaver line start
 //
-// When a line is enabled we work out its first read position P0 = (I-1)D, its ring
-// capacity and the step from one interleaver block to the next (I mod D and I div D),
-// with one shift-add multiplier and a subtract loop shared by the four lines. The
-// results go out on the init bus for one cycle, and the line then runs.
+// When a line is enabled we work out its first read position P0 = (I-1)D with one
+// shift-add multiplier shared by the four lines. P0 and the line's starting ring slack
+// go out on the init bus for one cycle, and the line then runs.
 
 module txenc_ilv_setup
   import txenc_pkg::*;
@@ -13,29 +12,20 @@ module txenc_ilv_setup
   input  logic [LINES-1:0]       line_en,
   input  logic [LINES-1:0][7:0]  ilv_i,
   input  logic [LINES-1:0][6:0]  ilv_d,
-  input  logic [LINES-1:0]       region,
-  input  logic [LINES-1:0][3:0]  words,
-  input  logic [LINES-1:0][10:0] group4,
   input  logic [LINES-1:0]       drained,
   output logic [LINES-1:0]       running,
   output logic                   init_valid,
   output logic [1:0]             init_line,
   output logic [14:0]            init_p0,
-  output logic [15:0]            init_slack,
-  output logic [8:0]             init_g0,
-  output logic [1:0]             init_s0,
-  output logic [5:0]             init_ir,
-  output logic [1:0]             init_iqs,
-  output logic [5:0]             init_iqc
+  output logic [15:0]            init_slack
 );
 
-  typedef enum logic [2:0] {
+  localparam logic [15:0] CAP = 16'd16384;
+
+  typedef enum logic [1:0] {
     IDLE,
     LOAD,
     MUL_P0,
-    MUL_CAP,
-    MUL_G0,
-    DIVIDE,
     START
   } phase_t;
 
@@ -50,17 +40,9 @@ module txenc_ilv_setup
   logic [15:0]      mcand;
   logic [7:0]       mplier;
   logic [14:0]      p0;
-  logic [14:0]      cap;
-  logic [8:0]       g0;
-  logic [7:0]       rest;
-  logic [1:0]       iqs;
-  logic [5:0]       iqc;
 
   logic [7:0]       cur_i;
   logic [6:0]       cur_d;
-  logic             cur_region;
-  logic [3:0]       cur_words;
-  logic [10:0]      cur_group4;
   logic [7:0]       i_minus1;
   logic             mul_done;
   logic [15:0]      acc_next;
@@ -69,9 +51,6 @@ module txenc_ilv_setup
   // Line under setup
   assign cur_i = ilv_i[line];
   assign cur_d = ilv_d[line];
-  assign cur_region = region[line];
-  assign cur_words = words[line];
-  assign cur_group4 = group4[line];
   assign i_minus1 = cur_i - 8'd1;
 
   // Next line to start
@@ -101,11 +80,6 @@ module txenc_ilv_setup
       mcand <= '0;
       mplier <= '0;
       p0 <= '0;
-      cap <= '0;
-      g0 <= '0;
-      rest <= '0;
-      iqs <= '0;
-      iqc <= '0;
     end else if (abort) begin
       phase <= IDLE;
     end else begin
@@ -127,55 +101,11 @@ module txenc_ilv_setup
         MUL_P0: begin
           if (mul_done) begin
             p0 <= acc[14:0];
-            acc <= '0;
-            mcand <= {5'd0, cur_group4};
-            mplier <= {1'b0, cur_d};
-            phase <= MUL_CAP;
-          end else begin
-            acc <= acc_next;
-            mcand <= mcand << 1;
-            mplier <= mplier >> 1;
-          end
-        end
-
-        MUL_CAP: begin
-          if (mul_done) begin
-            cap <= cur_region ? acc[14:0] : 15'd16384;
-            acc <= '0;
-            mcand <= {12'd0, cur_words};
-            mplier <= {2'd0, i_minus1[7:2]};
-            phase <= MUL_G0;
-          end else begin
-            acc <= acc_next;
-            mcand <= mcand << 1;
-            mplier <= mplier >> 1;
-          end
-        end
-
-        MUL_G0: begin
-          if (mul_done) begin
-            g0 <= acc[8:0];
-            rest <= cur_i;
-            iqs <= '0;
-            iqc <= '0;
-            phase <= cur_region ? DIVIDE : START;
-          end else begin
-            acc <= acc_next;
-            mcand <= mcand << 1;
-            mplier <= mplier >> 1;
-          end
-        end
-
-        // I div D as a count of regions in group form (iqc words, iqs regions)
-        DIVIDE: begin
-          if (rest >= {1'b0, cur_d}) begin
-            rest <= rest - {1'b0, cur_d};
-            iqs <= iqs + 2'd1;
-            if (iqs == 2'd3) begin
-              iqc <= iqc + {2'd0, cur_words};
-            end
-          end else begin
             phase <= START;
+          end else begin
+            acc <= acc_next;
+            mcand <= mcand << 1;
+            mplier <= mplier >> 1;
           end
         end
 
@@ -213,11 +143,6 @@ module txenc_ilv_setup
   assign init_valid = (phase == START) & line_en[line];
   assign init_line = line;
   assign init_p0 = p0;
-  assign init_slack = {1'b0, cap} + {8'd0, i_minus1};
-  assign init_g0 = g0;
-  assign init_s0 = i_minus1[1:0];
-  assign init_ir = rest[5:0];
-  assign init_iqs = iqs;
-  assign init_iqc = iqc;
+  assign init_slack = CAP + {8'd0, i_minus1};
 
 endmodule

@@ -4,7 +4,8 @@
 // position of its next byte, the bytes left in the current interleaver block and the
 // start of the next block, so the bytes of a beat get their bank, word and lane without
 // a divider. A beat may run into the next block once a cycle; at I = 2 or 3 a beat that
-// would reach a third block is taken over two cycles.
+// would reach a third block is taken over two cycles. A take that the write merge can
+// only pass in part keeps its other bytes in the S2 register for the next cycle.
 
 module txenc_ilv_wgen
   import txenc_pkg::*;
@@ -21,18 +22,12 @@ module txenc_ilv_wgen
 
   input  logic [LINES-1:0]           running,
   input  logic [LINES-1:0][7:0]      ilv_i,
-  input  logic [LINES-1:0][6:0]      ilv_d,
-  input  logic [LINES-1:0]           region,
   input  logic [LINES-1:0]           identity,
-  input  logic [LINES-1:0][3:0]      dstep,
-  input  logic [LINES-1:0][3:0]      words,
-  input  logic [LINES-1:0][9:0]      wrap,
+  input  logic [LINES-1:0][6:0]      dstep,
+  input  logic [LINES-1:0]           skew,
 
   input  logic                       init_valid,
   input  logic [1:0]                 init_line,
-  input  logic [5:0]                 init_ir,
-  input  logic [1:0]                 init_iqs,
-  input  logic [5:0]                 init_iqc,
 
   output logic                       take_valid,
   output logic [1:0]                 take_line,
@@ -41,13 +36,13 @@ module txenc_ilv_wgen
 
   output logic                       s2_valid,
   output logic [1:0]                 s2_line,
-  output logic [2:0]                 s2_bytes,
   output logic [3:0]                 s2_slot,
   output logic [3:0][1:0]            s2_bank,
   output logic [3:0][8:0]            s2_addr,
   output logic [3:0][2:0]            s2_lane,
   output logic [3:0][7:0]            s2_byte,
-  input  logic                       s2_take
+  input  logic                       s2_take,
+  input  logic [3:0]                 s2_sent
 );
 
   // Input buffer
@@ -67,15 +62,6 @@ module txenc_ilv_wgen
   logic [LINES-1:0][7:0]  rem;
   logic [LINES-1:0][13:0] pos;
   logic [LINES-1:0][13:0] pos_next_blk;
-  logic [LINES-1:0][5:0]  off;
-  logic [LINES-1:0][8:0]  rn_g;
-  logic [LINES-1:0][1:0]  rn_s;
-  logic [LINES-1:0][5:0]  off1;
-  logic [LINES-1:0][8:0]  rb1_g;
-  logic [LINES-1:0][1:0]  rb1_s;
-  logic [LINES-1:0][5:0]  step_ir;
-  logic [LINES-1:0][1:0]  step_iqs;
-  logic [LINES-1:0][5:0]  step_iqc;
 
   // Head beat
   logic        head_valid;
@@ -90,21 +76,12 @@ module txenc_ilv_wgen
 
   // Selected line
   logic [7:0]  c_i;
-  logic [6:0]  c_d;
-  logic        c_region;
   logic        c_identity;
-  logic [3:0]  c_dstep;
-  logic [3:0]  c_words;
-  logic [9:0]  c_wrap;
+  logic [6:0]  c_dstep;
+  logic        c_skew;
   logic [7:0]  c_rem;
   logic [13:0] c_pos;
   logic [13:0] c_pos1;
-  logic [5:0]  c_off;
-  logic [8:0]  c_rn_g;
-  logic [1:0]  c_rn_s;
-  logic [5:0]  c_off1;
-  logic [8:0]  c_rb1_g;
-  logic [1:0]  c_rb1_s;
 
   logic        short_block;
   logic [2:0]  limit;
@@ -113,40 +90,21 @@ module txenc_ilv_wgen
   logic [1:0]  over;
   logic [3:0]  slot_same;
   logic [3:0][1:0] slot_k;
-  logic [5:0]  take_d;
+  logic [8:0]  take_d;
   logic [3:0][1:0] slot_src;
 
-  // Region arithmetic: region (g, s) plus k regions, at most one group carry
-  function automatic logic [10:0] region_add(input logic [8:0] g, input logic [1:0] s,
-                                             input logic [2:0] k, input logic [3:0] c,
-                                             input logic [9:0] gc);
-    logic [2:0] s_sum;
-    logic [9:0] g_up;
-    logic [8:0] g_new;
-    s_sum = {1'b0, s} + k;
-    g_up = {1'b0, g} + {6'd0, c};
-    if (!s_sum[2]) begin
-      g_new = g;
-    end else if (g_up == gc) begin
-      g_new = '0;
-    end else begin
-      g_new = g_up[8:0];
-    end
-    return {g_new, s_sum[1:0]};
-  endfunction
-
-  function automatic logic [4:0] times_d(input logic [1:0] k, input logic [3:0] d);
-    logic [4:0] twice;
+  function automatic logic [7:0] times_d(input logic [1:0] k, input logic [6:0] d);
+    logic [7:0] twice;
     twice = {d, 1'b0};
     case (k)
       2'd1: return {1'b0, d};
       2'd2: return twice;
       2'd3: return twice + {1'b0, d};
-      default: return 5'd0;
+      default: return 8'd0;
     endcase
   endfunction
 
-  function automatic logic [5:0] times_d4(input logic [2:0] k, input logic [3:0] d);
+  function automatic logic [8:0] times_d4(input logic [2:0] k, input logic [6:0] d);
     if (k[2]) begin
       return {d, 2'd0};
     end
@@ -209,21 +167,12 @@ module txenc_ilv_wgen
 
   // Line of the head beat
   assign c_i = ilv_i[hl];
-  assign c_d = ilv_d[hl];
-  assign c_region = region[hl];
   assign c_identity = identity[hl];
   assign c_dstep = dstep[hl];
-  assign c_words = words[hl];
-  assign c_wrap = wrap[hl];
+  assign c_skew = skew[hl];
   assign c_rem = rem[hl];
   assign c_pos = pos[hl];
   assign c_pos1 = pos_next_blk[hl];
-  assign c_off = off[hl];
-  assign c_rn_g = rn_g[hl];
-  assign c_rn_s = rn_s[hl];
-  assign c_off1 = off1[hl];
-  assign c_rb1_g = rb1_g[hl];
-  assign c_rb1_s = rb1_s[hl];
 
   // Bytes taken this cycle
   // A take never finishes the next block, so the state needs one block of lookahead.
@@ -263,32 +212,22 @@ module txenc_ilv_wgen
     end
   end
 
+  // Ring word w = p[13:3] sits at address w[10:2] of bank w[1:0], or of that bank
+  // xor {w2 ^ w3, w3 ^ w7} on a skewed line
   always_ff @(posedge clk) begin
     if (take) begin
       s2_line <= hl;
-      s2_bytes <= take_n;
       for (int t = 0; t < 4; t++) begin
         logic [13:0] p;
-        logic [10:0] r;
-        logic [5:0]  o;
-        logic [8:0]  a;
         s2_slot[t] <= (3'(t) < take_n);
         s2_byte[t] <= head_data[8 * slot_src[t] +: 8];
-        if (c_region) begin
-          r = slot_same[t] ? region_add(c_rn_g, c_rn_s, {1'b0, slot_k[t]}, c_words, c_wrap)
-                           : region_add(c_rb1_g, c_rb1_s, {1'b0, slot_k[t]}, c_words, c_wrap);
-          o = slot_same[t] ? c_off : c_off1;
-          a = r[10:2] + {6'd0, o[5:3]};
-          s2_addr[t] <= a;
-          s2_bank[t] <= r[1:0] + o[4:3];
-          s2_lane[t] <= o[2:0];
-        end else begin
-          p = (slot_same[t] ? c_pos : c_pos1) + {9'd0, times_d(slot_k[t], c_dstep)};
-          s2_addr[t] <= p[13:5];
-          s2_bank[t] <= p[4:3];
-          s2_lane[t] <= p[2:0];
-        end
+        p = (slot_same[t] ? c_pos : c_pos1) + {6'd0, times_d(slot_k[t], c_dstep)};
+        s2_addr[t] <= p[13:5];
+        s2_bank[t] <= p[4:3] ^ ({p[5] ^ p[6], p[6] ^ p[10]} & {2{c_skew}});
+        s2_lane[t] <= p[2:0];
       end
+    end else if (s2_valid && !s2_take) begin
+      s2_slot <= s2_slot & ~s2_sent;
     end
   end
 
@@ -298,61 +237,21 @@ module txenc_ilv_wgen
       rem <= '0;
       pos <= '0;
       pos_next_blk <= '0;
-      off <= '0;
-      rn_g <= '0;
-      rn_s <= '0;
-      off1 <= '0;
-      rb1_g <= '0;
-      rb1_s <= '0;
-      step_ir <= '0;
-      step_iqs <= '0;
-      step_iqc <= '0;
     end else begin
       if (init_valid) begin
         rem[init_line] <= ilv_i[init_line];
         pos[init_line] <= '0;
         pos_next_blk[init_line] <= {6'd0, ilv_i[init_line]};
-        off[init_line] <= '0;
-        rn_g[init_line] <= '0;
-        rn_s[init_line] <= '0;
-        off1[init_line] <= init_ir;
-        rb1_g[init_line] <= {3'd0, init_iqc};
-        rb1_s[init_line] <= init_iqs;
-        step_ir[init_line] <= init_ir;
-        step_iqs[init_line] <= init_iqs;
-        step_iqc[init_line] <= init_iqc;
       end
 
       if (take) begin
         if (!crossing) begin
           rem[hl] <= c_rem - {5'd0, take_n};
-          if (c_region) begin
-            {rn_g[hl], rn_s[hl]} <= region_add(c_rn_g, c_rn_s, take_n, c_words, c_wrap);
-          end else begin
-            pos[hl] <= c_pos + {8'd0, take_d};
-          end
+          pos[hl] <= c_pos + {5'd0, take_d};
         end else begin
           rem[hl] <= c_i - {6'd0, over};
-          if (c_region) begin
-            logic [6:0] o_sum;
-            logic       o_wrap;
-            logic [2:0] s_sum;
-            logic [9:0] g_sum;
-            {rn_g[hl], rn_s[hl]} <= region_add(c_rb1_g, c_rb1_s, {1'b0, over}, c_words, c_wrap);
-            off[hl] <= c_off1;
-
-            // Next block: offset plus I mod D, region plus I div D and the offset carry
-            o_sum = {1'b0, c_off1} + {1'b0, step_ir[hl]};
-            o_wrap = (o_sum >= c_d);
-            off1[hl] <= o_wrap ? 6'(o_sum - c_d) : o_sum[5:0];
-            s_sum = {1'b0, c_rb1_s} + {1'b0, step_iqs[hl]} + {2'd0, o_wrap};
-            g_sum = {1'b0, c_rb1_g} + {4'd0, step_iqc[hl]} + (s_sum[2] ? {6'd0, c_words} : 10'd0);
-            rb1_g[hl] <= (g_sum >= c_wrap) ? 9'(g_sum - c_wrap) : g_sum[8:0];
-            rb1_s[hl] <= s_sum[1:0];
-          end else begin
-            pos[hl] <= c_pos1 + {9'd0, times_d(over, c_dstep)};
-            pos_next_blk[hl] <= c_pos1 + {6'd0, c_i};
-          end
+          pos[hl] <= c_pos1 + {6'd0, times_d(over, c_dstep)};
+          pos_next_blk[hl] <= c_pos1 + {6'd0, c_i};
         end
       end
     end

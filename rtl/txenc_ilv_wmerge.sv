@@ -3,7 +3,8 @@
 // Slots that fall in the same bank word become one queue entry, which names the word,
 // the slots it takes and the take's store slot. The take's four bytes and lanes are
 // kept once, in a small store that the bank writes read until their entries have left
-// the queues. A bank gets at most two entries from one take (one per interleaver block).
+// the queues. A bank gets at most two entries a cycle, so when a third word of the take
+// falls in one bank, the slots before it go now and the rest stay in S2.
 
 module txenc_ilv_wmerge
   import txenc_pkg::*;
@@ -19,6 +20,7 @@ module txenc_ilv_wmerge
   input  logic [3:0][2:0]        s2_lane,
   input  logic [3:0][7:0]        s2_byte,
   output logic                   s2_take,
+  output logic [3:0]             s2_sent,
 
   input  logic [LINES-1:0]       running,
   input  logic [LINES-1:0]       tag,
@@ -36,11 +38,15 @@ module txenc_ilv_wmerge
 
   output logic                   enq_valid,
   output logic [1:0]             enq_line,
+  output logic [2:0]             enq_bytes,
   output logic [2:0]             enq_entries
 );
 
   logic [3:0][3:0] same;
   logic [3:0]      leader;
+  logic [3:0]      third;
+  logic [3:0]      part;
+  logic            whole;
   logic [3:0][3:0] hit;
   logic [3:0][1:0] first;
   logic [3:0][3:0] rest;
@@ -73,11 +79,31 @@ module txenc_ilv_wmerge
     end
   end
 
+  // Slots before the first word that would be a bank's third
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [1:0] earlier;
+      earlier = '0;
+      for (int u = 0; u < t; u++) begin
+        if (leader[u] && s2_bank[u] == s2_bank[t] && earlier != 2'd2) begin
+          earlier = earlier + 2'd1;
+        end
+      end
+      third[t] = leader[t] & (earlier == 2'd2);
+    end
+    part[0] = s2_slot[0];
+    part[1] = s2_slot[1] & ~third[1];
+    part[2] = s2_slot[2] & ~third[1] & ~third[2];
+    part[3] = s2_slot[3] & ~third[1] & ~third[2] & ~third[3];
+  end
+
+  assign whole = (part == s2_slot);
+
   // Two entries per bank: the word of its first slot, then the rest
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int t = 0; t < 4; t++) begin
-        hit[b][t] = s2_slot[t] & (s2_bank[t] == 2'(b));
+        hit[b][t] = part[t] & (s2_bank[t] == 2'(b));
       end
       first[b] = '0;
       for (int t = 3; t >= 0; t--) begin
@@ -111,14 +137,15 @@ module txenc_ilv_wmerge
   end
 
   assign line_run = running[s2_line];
-  assign s2_take = s2_valid & (~line_run | (room & ~store_busy));
-  assign enqueue = s2_take & line_run;
+  assign enqueue = s2_valid & line_run & room & ~store_busy;
+  assign s2_take = s2_valid & (~line_run | (enqueue & whole));
+  assign s2_sent = enqueue ? part : 4'd0;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       push[b] = enqueue ? count[b] : 2'd0;
       push_addr[b][0] = {s2_line, s2_addr[first[b]]};
-      push_member[b][0] = same[first[b]];
+      push_member[b][0] = same[first[b]] & part;
       push_addr[b][1] = {s2_line, s2_addr[second[b]]};
       push_member[b][1] = rest[b];
     end
@@ -131,8 +158,10 @@ module txenc_ilv_wmerge
 
   always_comb begin
     enq_entries = '0;
+    enq_bytes = '0;
     for (int t = 0; t < 4; t++) begin
-      enq_entries = enq_entries + {2'd0, leader[t]};
+      enq_entries = enq_entries + {2'd0, leader[t] & part[t]};
+      enq_bytes = enq_bytes + {2'd0, part[t]};
     end
   end
 

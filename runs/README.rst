@@ -52,6 +52,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `spares_reach`_ 3        a8ae662      GDS                  +0.82     0.00       +0.04     2,832     7.345       0    67,974 (61,684)
 `mutants`_               56060a9      mutant check         --        --         --        --        --          --   --
 `signoff_first`_         daca7b2      sign-off (whole)     +0.815    0.00       +0.028    --        7.329       0    67,974 (61,684)
+`ilv_rates`_             uncommitted  placement            0.00      0.00       -0.52     0.094     7.250       --   64,672 (58,639)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -73,3 +74,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 
 .. _mutants: mutants.rst
 .. _signoff_first: signoff_first.rst
+.. _ilv_rates: ilv_rates.rst

@@ -1029,10 +1029,9 @@ module txenc_tb;
     wait_symbol_done();
     check_status(4'h0, 1'b0);
 
-    // Line 0 alone at the full framer rate, its regions ending in a short word. The
-    // precoder holds pc_ready low from the strobe, so the line's chunk queue fills
-    // from the framer's writes alone and the last reads before it is full are
-    // limited by its free room, with a short word among them.
+    // Line 0 alone at the full framer rate. The precoder holds pc_ready low from the
+    // strobe, so the line's chunk queue fills from the framer's writes alone and the
+    // last reads before it is full are limited by its free room.
     for (int c = 0; c < 3; c++) begin
       wait_idle();
       set_lines(4'h0, 4'h0);
@@ -1628,6 +1627,85 @@ module txenc_tb;
     check_status(4'h0, 1'b0);
   endtask
 
+  // Ring capacity: every depth gets the whole 16,384-byte ring. Line 0 alone, with
+  // 8,192 tones at 11 bits (B = 90,112 - 4,096 coded pairs - 4 = 86,012 bits, so a
+  // symbol is 10,752 bytes). At D = 24 and I = 127 three shorter symbols pass the ring's
+  // end. At D = 9 and I = 64 the ring rule needs 10,752 + 8 x 63 + 64 = 11,320 bytes, so
+  // a ring of 9,216 bytes would never stage the symbol.
+  task automatic ring_symbol(int tones, int limit);
+    int beats;
+    int length;
+    wait_staged(4'h1, 4'h1, limit);
+    strobe(4'h1);
+    wait_symbol_done();
+    beats = (tones + TONES_PER_CYCLE - 1) / TONES_PER_CYCLE;
+    length = symbol_last[model.symbols - 1] - symbol_first[model.symbols - 1] + 1;
+    $display("ring: D = %0d, I = %0d, strobe latency %0d, %0d cycles for %0d beats", model.lines[0].depth,
+             model.lines[0].block, latency_last, length, beats);
+    if (latency_last > LATENCY_LIMIT)
+      fail($sformatf("strobe to first tone %0d cycles with the line staged, limit %0d", latency_last, LATENCY_LIMIT));
+    if (length != beats)
+      fail($sformatf("a staged symbol of %0d beats took %0d cycles", beats, length));
+  endtask
+
+  task automatic run_ring_capacity();
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    report_staging = 1'b1;
+    set_lines(4'h0, 4'h0);
+
+    config_line(0, 252, 16, 127, 24, 4096);
+    load_order(0, 4096, 1);
+    fill_counts(4096, COUNTS_HEAVY);
+    load_counts(0, 4096);
+    apb_write(REG_PEND, 32'h1);
+    apb_flush();
+    set_lines(4'h1, 4'h1);
+    for (int s = 0; s < 3; s++) begin
+      ring_symbol(4096, 12000);
+      fill_counts(4096, COUNTS_HEAVY);
+      load_counts(0, 4096);
+      apb_write(REG_PEND, 32'h1);
+      apb_flush();
+    end
+
+    set_lines(4'h0, 4'h0);
+    config_line(0, 252, 16, 64, 9, MAX_TONES);
+    load_order(0, MAX_TONES, 1);
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = 4'd11;
+    load_counts(0, MAX_TONES);
+    apb_write(REG_PEND, 32'h1);
+    apb_flush();
+    set_lines(4'h1, 4'h1);
+    ring_symbol(MAX_TONES, 8000);
+    check_status(4'h0, 1'b0);
+  endtask
+
+  // Interleaver input rate of line 0 alone, from an empty ring with the framer offering a
+  // beat every cycle and R = 0, so that framer bytes are ring bytes. Only the packer reads.
+  // The block lengths 185, 99, 65 and 23 are the largest that the ring rule allows at
+  // D = 9, 16, 24 and 64 at the full load of 8,192 tones at 15 bits.
+  task automatic run_ilv_rates();
+    int depth[19] = '{1, 1, 1, 5, 5, 5, 8, 8, 9, 9, 9, 16, 16, 16, 24, 24, 64, 64, 64};
+    int block[19] = '{2, 3, 253, 2, 3, 253, 3, 253, 2, 253, 185, 3, 253, 99, 253, 65, 3, 253, 23};
+    int taken;
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    for (int c = 0; c < 19; c++) begin
+      set_lines(4'h0, 4'h0);
+      config_line(0, 252, 0, block[c], depth[c], 64);
+      apb_flush();
+      set_lines(4'h1, 4'h1);
+      wait_cycles(200);
+      taken = accepted_beats[0];
+      wait_cycles(1000);
+      $display("interleaver input D = %0d, I = %0d: %0.2f bytes a cycle", depth[c], block[c],
+               4.0 * real'(accepted_beats[0] - taken) / 1000.0);
+    end
+    set_lines(4'h0, 4'h0);
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
   int watchdog_cycles = 300000;
@@ -1664,7 +1742,12 @@ module txenc_tb;
       "apb_reset": run_apb_reset();
       "bist": run_bist();
       "registers": run_registers();
-      "ring_full": run_ring_full();
+      "ring_full": begin
+        run_ring_full();
+        run_ring_capacity();
+      end
+      "ring_capacity": run_ring_capacity();
+      "ilv_rates": run_ilv_rates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
