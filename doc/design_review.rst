@@ -1,6 +1,6 @@
-=============
+======   * - 11
 Design review
-=============
+======   * - 11
 
 The architecture plan of Umnak-TXENC was reviewed before design work. The
 review worked concrete cases through the plan step by step and recomputed its
@@ -10,7 +10,7 @@ reported only faults that it could show with a failing case. Each was fixed in
 the plan, and the fix is part of the specification.
 
 Findings
-========
+=   * - 11
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,22 @@ Findings
        fix (no cells) and on the placement with the cells but without the
        floorplan's dont_touch, and fails on tests/cases/hooks_bad.def.
        Passes on the placed design now.
+   * - 11
+     - Padding each region of D bytes to whole words left a ring of only
+       9,216 bytes at D = 9, against 16 KB a line. At D = 9, I = 64 and
+       8,192 tones at 11 bits the ring rule needs 11,320 bytes, so fr_ready
+       fell before the symbol was in and the line never staged it.
+     - high
+     - Every ring is unpadded, 16,384 bytes for every D, with each aligned
+       group of four words in four banks. At the depths where the plain
+       word order puts a beat's bytes into one or two banks, the line takes
+       a skewed bank order, chosen by a bank mapping analysis. A bank takes
+       at most two words of a beat a cycle, and the rest wait a cycle.
+     - test=ring_full, its last part: D = 24 and I = 127 over three
+       symbols past the ring's end, then D = 9, I = 64 at 11 bits, staged
+       and sent with latency 8. Failed before the fix with the line not
+       staged at 8,740 of 10,616 framer bytes, passes after it
+       (runs/ilv_rates.rst).
 
 The review also worked through these parts of the plan and found them sound:
 the symbol timing (8,195 cycles is 37.5% of 21,875, and 16,387 at two tones a
@@ -194,7 +210,7 @@ run. Each row is updated with its result when its run passes, and a run that
 fails is kept in the table with its failure until it is fixed.
 
 Changes since the review
-========================
+=================   * - 11
 
 These changes to the plan came after the review and have not had a review of
 their own:
@@ -205,6 +221,8 @@ their own:
   which raised strobe to first tone from 6 to 8 cycles, the limit.
 * The interleaver writes the bytes of a beat that share a bank word as one
   masked write, with four-entry queues per bank.
+* The interleaver rings are unpadded, 16,384 bytes for every D, with a
+  skewed bank order at some depths in place of the region rings.
 * The power grid has no Metal5 in the cell area, because the planned straps
   could not be built there.
 * The channels between the macro columns are 160, 120 and 60 um wide in place
