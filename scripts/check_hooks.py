@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_views import Report, read_def
+
 LINES = 4
 FIFO_WORD = 38
 FIFO_DEPTH = 8
@@ -17,13 +19,7 @@ TIE_LOW = "sg13g2_tielo"
 READ_CELL = ("sg13g2_a21o_", {"A1", "A2"}, "B1")
 CLEAR_CELL = ("sg13g2_nand2_", {"A", "B"})
 
-failures = []
-
-
-def report(ok, item, detail):
-    print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
-    if not ok:
-        failures.append(item)
+report = Report()
 
 
 def read_liberty(paths):
@@ -79,41 +75,16 @@ def read_verilog(path):
     return instances, ports
 
 
-def read_def(path):
+def read_def_instances(path):
     """Components and nets of a DEF in the same form as read_verilog."""
-    masters = {}
+    design = read_def(path)
     pins = defaultdict(dict)
-    section = None
-    statement = ""
-    with open(path) as def_file:
-        for line in def_file:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] in ("COMPONENTS", "NETS") and section is None:
-                section = words[0]
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-                continue
-            if section is None:
-                continue
-            statement += " " + line.strip()
-            if not statement.rstrip().endswith(";"):
-                continue
-            if section == "COMPONENTS":
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
-                if match:
-                    masters[clean(match.group(1))] = match.group(2)
-            else:
-                match = re.match(r"\s*-\s+(\S+)(.*)", statement)
-                if match:
-                    net = clean(match.group(1))
-                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2)):
-                        if inst != "PIN":
-                            pins[clean(inst)].setdefault(re.sub(r"\[\d+\]$", "", pin), []).append(net)
-            statement = ""
-    instances = {name: (master, dict(pins.get(name, {}))) for name, master in masters.items()}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst != "PIN":
+                pins[clean(inst)].setdefault(re.sub(r"\[\d+\]$", "", pin), []).append(clean(net))
+    instances = {clean(name): (component[0], dict(pins.get(clean(name), {})))
+                 for name, component in design["components"].items()}
     return instances, set()
 
 
@@ -259,7 +230,7 @@ def main():
     if args.netlist:
         instances, _ = read_verilog(args.netlist)
     else:
-        instances, _ = read_def(args.def_file)
+        instances, _ = read_def_instances(args.def_file)
     if not instances:
         print("check_hooks: FAIL (no instances read)")
         return 1
@@ -271,8 +242,8 @@ def main():
     for line in range(LINES):
         check_line(netlist, line)
 
-    if failures:
-        print(f"check_hooks: FAIL ({len(failures)} failed)")
+    if report.failures:
+        print(f"check_hooks: FAIL ({len(report.failures)} failed)")
         return 1
     print("check_hooks: PASS")
     return 0
