@@ -69,10 +69,10 @@
     "plusargs": [
       "+test=workload",
       "+test=traffic",
-      "+test=backpressure",
+      "+test=gap_backpressure",
       "+test=interleaver",
       "+test=bit_tables",
-      "+test=half_beat",
+      "+test=starved_line",
       "+test=sync_strobe",
       "+test=core_reset",
       "+test=apb_reset",

@@ -90,8 +90,8 @@ Findings
      - medium
      - pc_tone_valid[3:0], with empty slots carrying tone 0 and a zero
        point.
-     - test=half_beat: tone counts of 2 mod 4 (6,954, 2, 130 and 10).
-       Passes. At the current width of two tones slots 2 and 3 are always
+     - test=bit_tables, its last part: tone counts of 2 mod 4 (6,954, 2,
+       130 and 10). Passes. At the current width of two tones slots 2 and 3 are always
        empty, so the run checks that a last table word of two tones ends the
        line in one beat, with the empty slots marked.
    * - 7
@@ -135,6 +135,39 @@ Findings
        runs/route_first.rst: routed, slow-corner setup WNS +0.78 ns with no
        failing path, and the remainder loop is not among the worst paths.
        Neither report prints this path's own slack.
+   * - 10
+     - Back-pressure closed up the Rev A gap between lines. The gap was only
+       a stall cycle of the sequencer, and the output buffer stores only
+       valid beats. With ``pc_ready`` low while line 0's last beat waited,
+       line 1's first beat entered the skid register and left in the cycle
+       after the last beat, with no idle cycle.
+     - high
+     - The gap travels down the pipeline as an empty beat issued by the
+       line_gap flop, which takes an output buffer place and holds the
+       output register for one cycle with ``pc_valid`` low. One idle cycle
+       follows every line's last beat. Rev B still removes the gap by tying
+       that flop's input low.
+     - Every run of the testbench checks that ``pc_valid`` is low in the
+       cycle after a beat with ``pc_last`` is taken. test=gap_backpressure
+       holds ``pc_ready`` low for one to four cycles at all 16 line ends of
+       four short symbols. Before the fix it failed at the first line end,
+       and seven of the twelve earlier runs failed the check too. Passes.
+   * - 11
+     - A line without data stopped every line. When line 0's framer stopped,
+       its turn waited for bits at its first beat, so lines 1 to 3 sent
+       nothing, the next strobe overran, and a sync flag for line 2 that it
+       carried was lost, leaving line 2 on its old table.
+     - high
+     - At the strobe an enabled line whose window does not hold the bits of
+       a beat is skipped and sets LINE_SKIP in STATUS, and the other lines
+       run with no cycle lost. A skipped line holds its sync flag, so its
+       plane flip, PEND_DONE clear and ``pc_swap`` come with its next
+       transmitted symbol. A line that runs short within its turn still
+       stalls.
+     - test=starved_line: line 0's feed stops after its first symbol, two
+       strobes carry sync flags for lines 0 and 2 and for line 0 again, and
+       line 0 runs with its new table once the feed returns. Before the fix
+       the output stalled at line 1's first beat. Passes.
 
 The review also worked through these parts of the plan and found them sound:
 the symbol timing (8,195 cycles is 37.5% of 21,875, and 16,387 at two tones a
@@ -167,6 +200,11 @@ them, pass at commit cafec4b, the RTL of the routed layout
    * - strobe_latency
      - 8
      - 8
+
+Findings 10 and 11 changed the RTL after that commit, and their runs are
+runs of the same testbench. With both fixes every run of the current bench
+list passes, and the workload again gives symbol_cycles 16,387 and
+strobe_latency 8.
 
 Findings 8 and 9 are covered by the routed layout of commit cafec4b
 (runs/route_first.rst). That layout is not signed off. Sign-off's slack,

@@ -300,10 +300,14 @@ At the accepted width of 4 a symbol would be ceil(NT / 4) beats, slot i of
 beat w would carry position 4w + i, and with NT mod 4 = 2 the last beat would
 have ``pc_tone_valid`` = 0011.
 
-The lines of a symbol follow in order 0 to 3, skipping disabled lines. In Rev
-A the sequencer idles one cycle between two lines, so with ``pc_ready`` high
-``pc_valid`` is low for exactly one cycle between a line's last beat and the
-next line's first beat.
+The lines of a symbol follow in order 0 to 3, skipping disabled lines and
+lines that are not ready at the strobe (see STATUS.LINE_SKIP). In Rev A the
+cycle after a beat with ``pc_last`` is taken always has ``pc_valid`` low,
+whatever ``pc_ready`` did before or does in that cycle. This holds after the
+last line of a symbol too. With ``pc_ready`` high the next line's first beat
+follows in the cycle after that, so exactly one idle cycle lies between two
+lines. The ``pc_*`` outputs other than ``pc_valid`` carry no meaning in the
+idle cycle.
 
 APB
 ---
@@ -434,7 +438,7 @@ Registers
      - Line enables
    * - 0x008
      - STATUS
-     - Error flags, active planes, BIST state
+     - Error flags, skipped lines, active planes, BIST state
    * - 0x00C
      - PEND
      - Pending table complete, per line
@@ -533,6 +537,11 @@ STATUS, 0x008
      - RO
      - 0
      - BIST_ACTIVE, high from BIST entry until BIST ends.
+   * - [19:16]
+     - W1C
+     - 0
+     - LINE_SKIP, set when an accepted strobe skips the enabled line because
+       its window does not hold the bits of a beat.
 
 PEND, 0x00C
 -----------
@@ -705,6 +714,17 @@ Where requests meet
      - The line's plane flips for the symbol that the strobe starts,
        ``pc_swap`` marks the line's first beat, PEND_DONE of the line clears
        and STATUS.PLANE follows. The strobe latency is unchanged.
+   * - Strobe while an enabled line is not ready
+     - A line whose window holds fewer bits than the largest take of a beat
+       (29 at the current width) is skipped: it sends nothing in that
+       symbol, LINE_SKIP is set, and the other lines run in order with no
+       cycle lost. Its sync flag, from this strobe or an earlier one, is
+       held: PLANE, PEND_DONE and ``pc_swap`` change with the line's next
+       transmitted symbol, or at the next accepted strobe while the line is
+       disabled. A second flag while one is held has no further effect. A
+       skipped line is not busy, so a CTRL disable takes effect at once. A
+       line that runs short in the middle of its turn stalls the symbol
+       until its data comes.
    * - Strobe during a symbol
      - Ignored together with its sync flags, and STROBE_OVERRUN is set. A
        symbol is in progress until the sequencer has issued its last beat.
@@ -721,11 +741,10 @@ Where requests meet
      - The beat on the port holds until it is taken. No beat is lost or
        repeated.
    * - Backpressure at a line switch
-     - The idle cycle is one sequencer cycle. When ``pc_ready`` is low while
-       the last beat of a line waits, the next line's first beats queue
-       behind it, and the first beat can follow the last beat in the next
-       cycle. A precoder that needs the idle cycle then lowers ``pc_ready``
-       for one cycle after it takes ``pc_last``.
+     - The idle cycle waits behind the last beat. When ``pc_ready`` is low
+       while the last beat of a line waits, the cycle after it is taken still
+       has ``pc_valid`` low, and the next line's first beat follows at the
+       earliest one cycle later.
    * - CTRL disable while the line is busy
      - The line finishes its turn in the current symbol, then stops. Its
        ready falls at the end of the turn.

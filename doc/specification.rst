@@ -67,7 +67,7 @@ Data flow
      - QAM at 0 to 15 bits a tone, two pipeline stages.
    * - Output
      - ``txenc_out``
-     - Two-beat output buffer on ``pc_*``.
+     - Two-beat output buffer on ``pc_*``, idles one cycle for a gap beat.
    * - Registers
      - ``txenc_apb``, ``txenc_regs``
      - APB slave in apb_clk, crossing into core_clk, register file.
@@ -391,7 +391,9 @@ writes from APB always go to the pending plane, 1 - ``plane[l]``. The order
 can be written only while the line is disabled. A sync flag that comes with an
 accepted strobe flips the line's plane select for the symbol that the strobe
 starts, so the pending table becomes active and the old active plane becomes
-pending. The first beat of that line in that symbol carries ``pc_swap``.
+pending. The first beat of that line in that symbol carries ``pc_swap``. A
+line that the strobe skips holds its flag until its next symbol (see
+Sequencer).
 
 After reset, plane 0 is active but the count writes fill plane 1, so the first
 symbol of every line must carry its sync flag. The same holds after a core
@@ -414,7 +416,10 @@ counts of the line's new plane, so a sync flag that comes with the strobe
 costs no table read. The fifth word is staged because the first streamed
 read is issued once a staged word has left and its word arrives four cycles
 later. After the strobe the reader reads the count words of the chosen plane
-only. After the last word of the turn it starts again from word 0.
+only. After the last word of the turn it starts again from word 0. The strobe
+starts only the readers of the lines that run, so a skipped line keeps its
+staged words, and a count write to one of them refreshes them as between
+turns.
 
 A count write to a staged word (count word 0 or 1 of either plane) refreshes
 the staged words when the line is not in its turn. Order writes are taken
@@ -434,13 +439,41 @@ Sequencer
 =========
 
 ``st_strobe`` passes an input register. A strobe is accepted when no symbol is
-in progress and BIST is not active. On an accepted strobe:
+in progress and BIST is not active. An enabled line is ready at the strobe
+when its window holds the largest take of a beat (29 bits at width 2, 58 at
+width 4). This is the bit extractor's registered flag ``ample``, read in the
+cycle in which the strobe leaves the input register. On an accepted strobe:
 
-* every line whose ``st_sync`` bit is set flips its plane select, clears its
-  PEND_DONE bit and marks its symbol for ``pc_swap``, whether or not it is
-  enabled,
-* the lines that are enabled in that cycle take their turns in order 0, 1, 2,
-  3, and disabled lines are skipped.
+* the enabled lines that are ready take their turns in order 0, 1, 2, 3, and
+  disabled lines are passed over,
+* every enabled line that is not ready is skipped for this symbol. It sends
+  no beat, does not count as busy, and sets its LINE_SKIP bit in STATUS,
+* every line that is not skipped and has a sync flag flips its plane select,
+  clears its PEND_DONE bit and marks its symbol for ``pc_swap``, whether or
+  not it is enabled. Its flag is either ``st_sync`` of this strobe or a flag
+  held from an earlier strobe,
+* a skipped line holds its sync flag, if it has one, in place of flipping.
+
+A held flag is applied at the next accepted strobe that does not skip the
+line, whether the line then runs or is disabled. So the plane flip, the
+PEND_DONE clear and the ``pc_swap`` mark of a skipped line all come with its
+next transmitted symbol. A line holds at most one flag. A second sync flag
+that arrives while one is held has no further effect, so the line flips once
+and not twice. Held flags are cleared by a core reset and are kept through
+BIST.
+
+For example, suppose line 0's framer stops (a retrain) after its data for
+symbol 1. Its turn in symbol 1 uses the last of its bits, so at the strobe of
+symbol 2, which carries sync flags for lines 0 and 2, line 0 is not ready.
+Lines 1, 2 and 3 run with no cycle lost, line 2 with the new table and
+``pc_swap``. Line 0 sends nothing, LINE_SKIP[0] is set, and its plane and
+PEND_DONE stay as they were. Once the framer has sent its data again, line 0
+runs at the next strobe with its new table and ``pc_swap``, with or without a
+sync flag on that strobe.
+
+Only the start of a turn is decided this way. A line that runs short of bits
+in the middle of its turn still stalls the sequencer until its data comes,
+because the framer must keep a running line fed.
 
 A symbol is in progress from its accepted strobe until the sequencer has
 issued its last beat. A strobe during a symbol is ignored together with its
@@ -453,8 +486,8 @@ the strobe until its turn ends, and a change of its enable waits until it is
 not busy. A line enabled during a symbol runs from the next strobe.
 
 Each enabled line has a buffer of two table words in the sequencer, filled
-from the table reader under a ready that leaves a register. Every enabled
-line starts to pull words in the cycle after an accepted strobe, once the
+from the table reader under a ready that leaves a register. Every line that
+runs starts to pull words in the cycle after an accepted strobe, once the
 plane selects have flipped, so every word in a buffer belongs to the running
 symbol and carries the counts of its chosen plane only. A line stops pulling
 at its last word, because the reader then stages the next symbol. The ready
@@ -482,15 +515,25 @@ is low. The terms are kept apart in the RTL:
    * - table_empty
      - The line's word buffer in the sequencer is empty.
    * - line_gap
-     - Rev A only. The cycle after a line's last beat is issued, so that the
-       output idles for one cycle between two lines. Rev B removes this term.
+     - Rev A only. Set when a line's last beat is issued and cleared when the
+       gap beat is issued. Rev B removes this term.
+
+In Rev A the output idles for exactly one cycle after the last beat of every
+line, also the last line of a symbol, whatever ``pc_ready`` does. The idle
+cycle travels down the pipeline as a gap beat. While line_gap is set the
+sequencer issues, as soon as out_full and bits_short allow, one beat with
+every tone slot empty, no data bits, no marks, and the line that has just
+ended. The bit extractor passes it without waiting for window bits, and it
+changes no window and no trellis state. The mapper passes it with empty
+slots. The output unit takes any beat with no tone slot valid as the gap. It
+takes a place in the output buffer like a beat and then holds the output
+register for one cycle with ``pc_valid`` low, before the next beat may enter.
+So when ``pc_ready`` is low while a last beat waits at the port, the gap
+waits behind it in the skid register, and the next line's first beat cannot
+close it up.
 
 The next line's table word, bit position and window are prefetched while the
-current line ends, so switching lines costs only the line_gap cycle. The gap
-is one cycle of the sequencer. With ``pc_ready`` high the precoder sees
-exactly one idle cycle between the last beat of one line and the first beat
-of the next. When ``pc_ready`` is low at the switch, the waiting beats close
-up in the output buffer.
+current line ends, so switching lines costs only the gap cycle.
 
 
 Bit extraction and trellis coding
@@ -623,9 +666,12 @@ Throughput and latency
 
 A symbol lasts 250 us, which is 21,875 core_clk cycles. With ``pc_ready``
 high, a symbol of four enabled lines of 8,192 tones takes 4 x 4,096 beats and
-three line_gap cycles at two tones a cycle, 16,387 cycles (74.9% of the
-symbol). At four tones a cycle it would take 8,195 cycles (37.5%). Rev B
-drops the gaps and takes 16,384 cycles at the current width.
+three gap cycles at two tones a cycle, 16,387 cycles (74.9% of the symbol)
+from the first beat to the last. The gap after the last line falls after the
+symbol's last beat, so it does not count, and it has left the pipeline long
+before the next strobe. At four tones a cycle the symbol would take 8,195
+cycles (37.5%). Rev B drops the gaps and takes 16,384 cycles at the current
+width.
 
 When the first enabled line is staged, a strobe at the port in cycle 0 gives
 that line's first beat at the port in cycle 8, which is the limit. The eight
@@ -666,8 +712,10 @@ register stages are:
 Stages 2 and 3 were added when placement showed single-cycle paths of 2 to
 4 mm between the east column and the streets, which took the latency from 6
 cycles to 8 and leaves no margin. This holds also when the strobe carries sync
-flags, because the staged words carry the counts of both planes. The line's
-window must then hold at least 29 bits, which the staging rule ensures.
+flags, because the staged words carry the counts of both planes, and when
+lines are skipped, because the ready flags are registers that the strobe
+only reads in stage 1. The first line that runs is then the first line at
+the port. Its window holds at least 29 bits, which the staging rule ensures.
 
 The testbench prints three figures, one line each:
 
@@ -702,10 +750,11 @@ Registers and software
 ======================
 
 Software sees one register file on APB. ID identifies the block, CTRL
-requests the line enables, STATUS collects sticky error flags, the active
-planes and the BIST state, PEND holds a pending-complete bit per line,
-TBL_ADDR and TBL_DATA load the tables, and each line has three configuration
-registers for the Reed-Solomon code, the interleaver and the tone count.
+requests the line enables, STATUS collects sticky error flags, the lines
+skipped at a strobe, the active planes and the BIST state, PEND holds a
+pending-complete bit per line, TBL_ADDR and TBL_DATA load the tables, and
+each line has three configuration registers for the Reed-Solomon code, the
+interleaver and the tone count.
 Addresses, fields, reset values and access rules are given in
 the interface description.
 
@@ -716,6 +765,12 @@ loads the new counts into the pending plane, sets PEND_DONE, and the symbol
 timer sends the sync flag with the next strobe. PEND_DONE is cleared when the
 swap happens. In Rev A it is status only and the swap happens whatever its
 value.
+
+A line whose framer data has stopped is skipped at the strobe, as the
+Sequencer section describes, and software sees it in LINE_SKIP. A bit swap
+for a skipped line waits, so its PLANE bit does not change and its
+PEND_DONE stays set until the line runs again. Software should therefore
+write no counts of the line while its PEND_DONE is set, as for any swap.
 
 
 Resets
@@ -1497,10 +1552,12 @@ runs/spares_grid.rst). ``scripts/check_spares.py`` fails on the share only.
      - Rev B behaviour
      - Already in Rev A
    * - 1, no line gap
-     - The line_gap term is removed from the stall equation, so lines follow
-       each other with no idle cycle.
-     - The term is a flop that only the stall OR reads, so Rev B ties its
-       input low in metal.
+     - The line_gap term is removed from the stall equation and no gap beat
+       is issued, so lines follow each other with no idle cycle.
+     - line_gap is a flop that only the stall OR and the gap beat's issue
+       read, and it is the only source of gap beats. Rev B ties its input
+       low in metal, which removes both. The output unit's gap handling then
+       sees no gap beat and needs no change.
    * - 2, early sync flag
      - A per-line sticky flag SYNC_EARLY in STATUS[7:4], cleared by writing
        one, is set when a sync flag arrives while the line's PEND_DONE is 0,

@@ -226,6 +226,7 @@ module txenc
   logic [31:0]                 tblw_data;
   logic [LINES-1:0]            frame_err_set;
   logic                        strobe_overrun_set;
+  logic [LINES-1:0]            line_skip_set;
   logic [LINES-1:0]            plane;
   logic [LINES-1:0]            pend_clear;
   logic [LINES-1:0]            line_busy;
@@ -267,7 +268,7 @@ module txenc
   logic [LINES-1:0][3:0]              tw_tvalid;
   logic [LINES-1:0]                   tw_last;
   logic [LINES-1:0][1:0]              tw_term;
-  logic                               sym_start;
+  logic [LINES-1:0]                   sym_start;
   logic [LINES-1:0]                   sym_plane;
   logic [LINE_W-1:0]                  active_line;
 
@@ -287,6 +288,7 @@ module txenc
   logic [TOTAL_W-1:0]                      s1_total;
   logic                                    out_full;
   logic                                    bits_short;
+  logic [LINES-1:0]                        ample;
 
   // Recursion register
   logic                                     rx_valid;
@@ -348,6 +350,7 @@ module txenc
     .creg_rd_ack        (creg_rd_ack),
     .frame_err_set      (frame_err_set),
     .strobe_overrun_set (strobe_overrun_set),
+    .line_skip_set      (line_skip_set),
     .plane              (plane),
     .line_busy          (line_busy),
     .pend_clear         (pend_clear),
@@ -506,6 +509,7 @@ module txenc
     .pend_clear         (pend_clear),
     .line_busy          (line_busy),
     .strobe_overrun_set (strobe_overrun_set),
+    .line_skip_set      (line_skip_set),
     .active_line        (active_line),
     .tw_valid           (tw_valid),
     .tw_ready           (tw_ready),
@@ -519,6 +523,7 @@ module txenc
     .sym_plane          (sym_plane),
     .out_full           (out_full),
     .bits_short         (bits_short),
+    .ample              (ample),
     .s1_valid           (s1_valid),
     .s1_line            (s1_line),
     .s1_first           (s1_first),
@@ -559,6 +564,7 @@ module txenc
     .s1_take     (s1_take),
     .s1_total    (s1_total),
     .bits_short  (bits_short),
+    .ample       (ample),
     .rx_valid    (rx_valid),
     .rx_line     (rx_line),
     .rx_first    (rx_first),

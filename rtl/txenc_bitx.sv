@@ -43,6 +43,7 @@ module txenc_bitx
   input  logic [PAIRS-1:0][TAKE_W-1:0]            s1_take,
   input  logic [TOTAL_W-1:0]                      s1_total,
   output logic                                    bits_short,
+  output logic [LINES-1:0]                        ample,
 
   // recursion register
   output logic                                    rx_valid,
@@ -64,7 +65,6 @@ module txenc_bitx
 
   logic [LINES-1:0][WINDOW_W-1:0] window;
   logic [LINES-1:0][FILL_W-1:0]   fill;
-  logic [LINES-1:0]               ample;
   logic [3:0]                     state;
   logic [LINE_W-1:0]              refill_line;
 
@@ -172,10 +172,13 @@ module txenc_bitx
 
   // A word fires only on a window that holds the largest take. The registered flag keeps the count
   // compare out of the recursion, and refills keep every window at 64 bits or more while chunks come.
+  // The empty beat of a line gap takes no bits, so it never waits for them.
+  logic gap;
   logic fire;
 
-  assign bits_short = s1_valid & ~ample[s1_line];
-  assign fire = s1_valid & ~out_full & ample[s1_line];
+  assign gap = ~|s1_tvalid;
+  assign bits_short = s1_valid & ~gap & ~ample[s1_line];
+  assign fire = s1_valid & ~out_full & (gap | ample[s1_line]);
 
   // Window update and refill
   logic [FILL_W-1:0]   fill_after;

@@ -2,7 +2,9 @@
 //
 // The skid register catches the one beat that is already on its way when pc_ready falls, and out_full
 // (that register being occupied) holds the whole pipeline behind, so pc_ready reaches no further than
-// this unit. Slots above the mapper width are constant empty slots.
+// this unit. A beat with no tone slot valid is the line gap: it takes its place in the buffer like a beat
+// and then holds the output register for one cycle with pc_valid low, whatever pc_ready does. Slots above
+// the mapper width are constant empty slots.
 module txenc_out
   import txenc_pkg::*;
 #(
@@ -40,6 +42,7 @@ module txenc_out
 
   localparam int USED_W = TONES_PER_CYCLE;
   localparam int BEAT_W = LINE_W + 3 + USED_W * (1 + TONE_W + 2 * COORD_W);
+  localparam int TVALID_LSB = USED_W * (TONE_W + 2 * COORD_W);
 
   logic [BEAT_W-1:0] q_beat;
   logic [BEAT_W-1:0] out_beat;
@@ -47,7 +50,11 @@ module txenc_out
   logic              out_valid;
   logic              skid_valid;
   logic              out_free;
+  logic              q_gap;
+  logic              skid_gap;
 
+  assign q_gap = ~|q_tvalid;
+  assign skid_gap = ~|skid_beat[TVALID_LSB+:USED_W];
   assign q_beat = {q_line, q_first, q_last, q_swap, q_tvalid, q_tone, q_x, q_y};
   assign out_free = ~out_valid | pc_ready;
   assign out_full = skid_valid;
@@ -60,7 +67,7 @@ module txenc_out
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
-      out_valid <= skid_valid | q_valid;
+      out_valid <= skid_valid ? ~skid_gap : q_valid & ~q_gap;
       skid_valid <= 1'b0;
     end else if (q_valid && !skid_valid) begin
       skid_valid <= 1'b1;

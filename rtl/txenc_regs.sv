@@ -23,6 +23,7 @@ module txenc_regs
   // Status
   input  logic [LINES-1:0]            frame_err_set,
   input  logic                        strobe_overrun_set,
+  input  logic [LINES-1:0]            line_skip_set,
   input  logic [LINES-1:0]            plane,
   input  logic [LINES-1:0]            line_busy,
   input  logic [LINES-1:0]            pend_clear,
@@ -48,6 +49,7 @@ module txenc_regs
   logic [LINES-1:0] line_en_req;
   logic [LINES-1:0] frame_err;
   logic             strobe_overrun;
+  logic [LINES-1:0] line_skip;
   logic [LINES-1:0] pend_done;
   logic [11:0]      tbl_index;
   logic             tbl_sel;
@@ -113,6 +115,21 @@ module txenc_regs
         strobe_overrun <= 1'b1;
       end else if (write_status && creg_wr_data[12]) begin
         strobe_overrun <= 1'b0;
+      end
+    end
+  end
+
+  // Skipped lines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_skip <= '0;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        if (line_skip_set[l]) begin
+          line_skip[l] <= 1'b1;
+        end else if (write_status && creg_wr_data[16 + l]) begin
+          line_skip[l] <= 1'b0;
+        end
       end
     end
   end
@@ -229,7 +246,7 @@ module txenc_regs
       case (read_addr[2:0])
         3'd0: read_value = ID_VALUE;
         3'd1: read_value = {28'd0, line_en_req};
-        3'd2: read_value = {18'd0, bist_active, strobe_overrun, plane, 4'd0, frame_err};
+        3'd2: read_value = {12'd0, line_skip, 2'd0, bist_active, strobe_overrun, plane, 4'd0, frame_err};
         3'd3: read_value = {28'd0, pend_done};
         3'd4: read_value = {17'd0, tbl_line, tbl_sel, tbl_index};
         default: read_value = '0;

@@ -1,10 +1,12 @@
 // Symbol sequencer
 //
-// A registered symbol strobe flips the plane select of every line with its sync flag and starts the
-// turns of the enabled lines in order 0 to 3. During a turn the line's table words go one beat a cycle
-// into the issue register, together with the counts of the chosen plane and the coded mark and data bit
-// count of each pair, which leaves the recursion stage behind it only the extraction. No beat is issued
-// in a cycle with a stall term set, and the line-gap term idles one cycle after the last beat of a line.
+// A registered symbol strobe starts the turns, in order 0 to 3, of the enabled lines whose windows hold
+// the bits of a beat, and skips the others; it flips the plane select of every line with its sync flag,
+// except that a skipped line holds its flag until a strobe that it does not skip. During a turn the line's
+// table words go one beat a cycle into the issue register, together with the counts of the chosen plane
+// and the coded mark and data bit count of each pair, which leaves the recursion stage behind it only the
+// extraction. No beat is issued in a cycle with a stall term set, and after the last beat of a line the
+// line-gap term sends one empty beat down the pipeline, which idles the output for one cycle.
 module txenc_seq
   import txenc_pkg::*;
 #(
@@ -27,6 +29,7 @@ module txenc_seq
   output logic [LINES-1:0]                             pend_clear,
   output logic [LINES-1:0]                             line_busy,
   output logic                                         strobe_overrun_set,
+  output logic [LINES-1:0]                             line_skip_set,
   output logic [LINE_W-1:0]                            active_line,
 
   // table reader
@@ -38,12 +41,13 @@ module txenc_seq
   input  logic [LINES-1:0][3:0]                        tw_tvalid,
   input  logic [LINES-1:0]                             tw_last,
   input  logic [LINES-1:0][1:0]                        tw_term,
-  output logic                                         sym_start,
+  output logic [LINES-1:0]                             sym_start,
   output logic [LINES-1:0]                             sym_plane,
 
   // stall terms from behind
   input  logic                                         out_full,
   input  logic                                         bits_short,
+  input  logic [LINES-1:0]                             ample,
 
   // issue register
   output logic                                         s1_valid,
@@ -94,14 +98,32 @@ module txenc_seq
 
   logic              busy;
   logic              start;
+  logic [LINES-1:0]  held;
+  logic [LINES-1:0]  run;
+  logic [LINES-1:0]  skip;
+  logic [LINES-1:0]  apply;
   logic [LINES-1:0]  flip;
   logic [LINES-1:0]  todo_next;
   logic              in_turn;
 
   assign busy = |pending;
   assign start = strobe_q & ~busy & ~bist_active;
-  assign flip = start ? sync_q : '0;
   assign in_turn = busy & ~bist_active;
+
+  // Lines that run, lines skipped, flags applied
+  assign run = line_en & ample;
+  assign skip = line_en & ~ample;
+  assign apply = (sync_q | held) & ~skip;
+  assign flip = start ? apply : '0;
+
+  // Sync flags held by skipped lines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (start) begin
+      held <= (sync_q | held) & skip;
+    end
+  end
 
   // Table word buffers
   // Each line pulls its words from the table reader into a buffer of two, with
@@ -145,7 +167,7 @@ module txenc_seq
           pull_next = 1'b0;
           count_next = '0;
         end else if (start) begin
-          pull_next = 1'b1;
+          pull_next = run[l];
         end else if (push[l] && tw_last[l]) begin
           pull_next = 1'b0;
         end else begin
@@ -183,14 +205,18 @@ module txenc_seq
   assign {head_term, head_last, head_tvalid, head_cnt, head_order} = slot_word[cur_line][0];
 
   // Stall equation
-  // line_gap is a flop that only this OR reads, so the gap can be dropped by tying its input low in metal.
+  // line_gap is a flop that only this OR and the gap issue read, so the gap can be dropped by tying its
+  // input low in metal. The gap goes down the pipeline as an empty beat, which the output turns into one
+  // idle cycle, so back-pressure at the line switch cannot close it up.
   logic table_empty;
   logic stall;
   logic issue;
+  logic gap_issue;
 
   assign table_empty = (count[cur_line] == 2'd0);
   assign stall = out_full | bits_short | table_empty | line_gap;
   assign issue = in_turn & ~stall;
+  assign gap_issue = line_gap & ~out_full & ~bits_short;
 
   // Word and turn boundaries
   logic word_done;
@@ -250,19 +276,19 @@ module txenc_seq
       turn_first <= 1'b1;
       line_gap <= 1'b0;
     end else if (start) begin
-      pending <= line_en;
-      cur_line <= lowest_line(line_en);
+      pending <= run;
+      cur_line <= lowest_line(run);
       turn_first <= 1'b1;
-      swap_mask <= sync_q;
-      plane <= plane ^ sync_q;
-      line_gap <= 1'b0;
+      swap_mask <= apply;
+      plane <= plane ^ apply;
+      line_gap <= line_gap & ~gap_issue;
     end else begin
       pending <= todo_next;
       if (issue && last_beat) begin
         cur_line <= lowest_line(todo_next);
       end
       turn_first <= (issue & last_beat) | (turn_first & ~issue);
-      line_gap <= issue & last_beat;
+      line_gap <= (issue & last_beat) | (line_gap & ~gap_issue);
     end
   end
 
@@ -289,12 +315,14 @@ module txenc_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_clear <= '0;
-      sym_start <= 1'b0;
+      sym_start <= '0;
       strobe_overrun_set <= 1'b0;
+      line_skip_set <= '0;
     end else begin
       pend_clear <= flip;
-      sym_start <= start;
+      sym_start <= start ? run : '0;
       strobe_overrun_set <= strobe_q & busy & ~bist_active;
+      line_skip_set <= start ? skip : '0;
     end
   end
 
@@ -315,7 +343,7 @@ module txenc_seq
   always_comb begin
     line_busy = pending;
     if (start) begin
-      line_busy = line_busy | line_en;
+      line_busy = line_busy | run;
     end
     if (s1_valid) begin
       line_busy[s1_line] = 1'b1;
@@ -328,7 +356,7 @@ module txenc_seq
       s1_valid <= 1'b0;
     end else if (bist_active) begin
       s1_valid <= 1'b0;
-    end else if (issue) begin
+    end else if (issue || gap_issue) begin
       s1_valid <= 1'b1;
     end else if (!out_full && !bits_short) begin
       s1_valid <= 1'b0;
@@ -362,6 +390,13 @@ module txenc_seq
       s1_coded <= beat_coded;
       s1_term <= beat_term;
       s1_take <= beat_take;
+    end else if (gap_issue) begin
+      s1_first <= 1'b0;
+      s1_last <= 1'b0;
+      s1_swap <= 1'b0;
+      s1_tvalid <= '0;
+      s1_coded <= '0;
+      s1_take <= '0;
     end
   end
 
@@ -373,6 +408,8 @@ module txenc_seq
           s1_total <= '0;
         end else if (issue) begin
           s1_total <= beat_total;
+        end else if (gap_issue) begin
+          s1_total <= '0;
         end
       end
     end else begin : g_single

@@ -19,7 +19,7 @@ module txenc_tbl
   input  logic [31:0]                       tblw_data,
 
   // Sequencer
-  input  logic                              sym_start,
+  input  logic [LINES-1:0]                  sym_start,
   input  logic [LINES-1:0]                  sym_plane,
   input  logic [LINES-1:0]                  plane,
 
@@ -105,7 +105,7 @@ module txenc_tbl
       .rst_n       (rst_n),
       .line_en     (line_en[l]),
       .tones       (tones[l]),
-      .sym_start   (sym_start),
+      .sym_start   (sym_start[l]),
       .sym_plane   (sym_plane[l]),
       .ord_wr      (ord_wr[l]),
       .ord_wr_addr (ord_wr_addr),

@@ -302,6 +302,8 @@ package txenc_model;
     line_ref lines[LINES];
     bit plane[LINES];
     bit enabled[LINES];
+    bit held[LINES];
+    logic [LINES-1:0] flipped;
     int symbols;
     string error;
     expect_t expected[$];
@@ -321,6 +323,7 @@ package txenc_model;
       foreach (lines[l]) begin
         plane[l] = 0;
         enabled[l] = 0;
+        held[l] = 0;
         lines[l].configure(252, 16, 1, 1, 8192);
         lines[l].restart();
       end
@@ -345,16 +348,21 @@ package txenc_model;
       end
     endfunction
 
-    // Symbol strobe with the sequencer idle: expected beats of every enabled line
-    function void strobe(logic [LINES-1:0] sync);
+    // Symbol strobe with the sequencer idle: expected beats of every enabled line.
+    // A skipped line keeps its sync flag until a strobe that it does not skip.
+    function void strobe(logic [LINES-1:0] sync, logic [LINES-1:0] skip = '0);
       bit swapped[LINES];
+      bit skipped;
       for (int l = 0; l < LINES; l++) begin
-        swapped[l] = sync[l];
-        if (sync[l])
+        skipped = enabled[l] && skip[l];
+        swapped[l] = !skipped && (sync[l] || held[l]);
+        held[l] = skipped && (sync[l] || held[l]);
+        flipped[l] = swapped[l];
+        if (swapped[l])
           plane[l] = !plane[l];
       end
       for (int l = 0; l < LINES; l++)
-        if (enabled[l])
+        if (enabled[l] && !skip[l])
           line_symbol(l, swapped[l]);
       symbols++;
     endfunction
@@ -409,19 +417,13 @@ package txenc_model;
         error = $sformatf("model: line %0d trellis ends in state %0d after termination", l, state);
     endfunction
 
-    // Framer bytes a line needs before its next turn has every bit in the ring
-    function int staged_bytes(int l, bit flip);
+    // Data bits of one symbol of a line from count plane p
+    function longint symbol_bits(int l, bit p);
       line_ref lr;
-      bit p;
       longint bits;
-      longint chunk_end;
       int pairs;
-      int positions;
-      int codewords;
-      int rest;
       lr = lines[l];
-      p = plane[l] ^ flip;
-      bits = lr.bit_pos;
+      bits = 0;
       pairs = lr.tones / 2;
       for (int m = 0; m < pairs; m++) begin
         int bx;
@@ -433,11 +435,32 @@ package txenc_model;
         else
           bits += bx + by;
       end
+      return bits;
+    endfunction
+
+    // Framer bytes after which the ring holds the whole chunk with stream bit (bits - 1)
+    function int framer_bytes(int l, longint bits);
+      line_ref lr;
+      longint chunk_end;
+      int positions;
+      int codewords;
+      int rest;
+      lr = lines[l];
       chunk_end = ((bits + 63) / 64) * 8;
       positions = lr.p0 + int'(chunk_end) + 1;
       codewords = positions / lr.n;
       rest = positions % lr.n;
       return codewords * lr.k + (rest < lr.k ? rest : lr.k);
+    endfunction
+
+    // Framer bytes a line needs before its next turn has every bit in the ring
+    function int staged_bytes(int l, bit flip);
+      return framer_bytes(l, lines[l].bit_pos + symbol_bits(l, plane[l] ^ flip));
+    endfunction
+
+    // Framer bytes a line needs before its window holds the largest take of a beat
+    function int first_beat_bytes(int l);
+      return framer_bytes(l, lines[l].bit_pos + PAIRS_PER_CYCLE * (2 * ((1 << BITS_W) - 1) - 1));
     endfunction
 
     // Beats a line's turn takes

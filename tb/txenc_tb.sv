@@ -28,6 +28,7 @@ module txenc_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_EDGES = 2;
+  localparam int READY_LAST = 3;
 
   localparam int COUNTS_HEAVY = 0;
   localparam int COUNTS_MIXED = 1;
@@ -370,6 +371,8 @@ module txenc_tb;
   int stall_limit = 40000;
   int enables_changed = 0;
   bit report_staging = 1'b0;
+  bit last_taken = 1'b0;
+  int boundary_stalls = 0;
 
   function automatic beat_t port_beat();
     beat_t b;
@@ -466,6 +469,19 @@ module txenc_tb;
         return 1'b0;
       end
     end
+
+    // one to four cycles low from the first cycle of every last beat
+    if (ready_mode == READY_LAST) begin
+      if (pc_valid === 1'b1 && pc_last === 1'b1 && !hold_valid) begin
+        edge_stall = 1 + boundary_stalls % 4;
+        boundary_stalls++;
+      end
+      if (edge_stall > 0) begin
+        edge_stall--;
+        return 1'b0;
+      end
+      return 1'b1;
+    end
     return percent(1) >= ready_low_percent;
   endfunction
 
@@ -506,6 +522,12 @@ module txenc_tb;
       await_symbol = -1;
     end
 
+    // Rev A: the cycle after a taken last beat is idle, whatever pc_ready did
+    if (LINE_GAP > 0 && last_taken && pc_valid === 1'b1)
+      fail($sformatf("pc_valid high in the cycle after pc_last of line %0d was taken (line %0d first %0b)",
+                     hold_beat.line, pc_line, pc_first));
+
+    last_taken = pc_valid === 1'b1 && pc_ready && pc_last === 1'b1;
     if (pc_valid === 1'b1 && pc_ready) begin
       take_beat(now);
       last_take_cycle = int'(cycle);
@@ -534,6 +556,8 @@ module txenc_tb;
   int ready_low_run[4];
   int feed_next = 0;
   bit feed_holding = 1'b0;
+  int feed_limit[4] = '{-1, -1, -1, -1};
+  int accept_cycle[4][$];
 
   function automatic int pick_line();
     int l;
@@ -543,7 +567,8 @@ module txenc_tb;
       return -1;
     for (int i = 0; i < 4; i++) begin
       l = (feed_next + i) % 4;
-      if (feed_mask[l] && (feed_mode == FEED_ALTERNATE || fr_ready[l] === 1'b1))
+      if (feed_mask[l] && (feed_mode == FEED_ALTERNATE || fr_ready[l] === 1'b1)
+          && (feed_limit[l] < 0 || sent[l] < feed_limit[l]))
         return l;
     end
     return -1;
@@ -583,6 +608,7 @@ module txenc_tb;
     if (fr_ready[l] === 1'b1 && core_rst_n) begin
       sent[l] = f + 4;
       accepted_beats[l]++;
+      accept_cycle[l].push_back(int'(cycle));
       feed_next = (l + 1) % 4;
       if (bad_first_line == l && (f % model.lines[l].k) != 0) begin
         bad_first_line = -1;
@@ -622,11 +648,51 @@ module txenc_tb;
       next_cycle();
   endtask
 
-  // Strobe at the port; busy = the sequencer is known to be in a symbol
+  // A line's window holds the bits of its first beat some time after the
+  // framer handed over the bytes behind them
+  localparam int FIRST_BEAT_MARGIN = 200;
+  logic [3:0] starve_mask = '0;
+  logic [3:0] skip_shadow = '0;
+
+  function automatic bit first_beat_staged(int l);
+    int need;
+    need = model.first_beat_bytes(l);
+    if (need <= 0)
+      return 1'b1;
+    if (sent[l] < need)
+      return 1'b0;
+    return int'(cycle) - accept_cycle[l][(need - 1) / 4] >= FIRST_BEAT_MARGIN;
+  endfunction
+
+  // Every enabled line outside starve_mask will run at the next strobe
+  task automatic wait_first_beats(int limit);
+    int start;
+    bit ready;
+    start = int'(cycle);
+    do begin
+      ready = 1'b1;
+      for (int l = 0; l < 4; l++)
+        if (model.enabled[l] && !starve_mask[l] && !first_beat_staged(l))
+          ready = 1'b0;
+      if (!ready) begin
+        next_cycle();
+        if (int'(cycle) - start > limit)
+          fail($sformatf("bench: enabled lines not staged for their first beat after %0d cycles (framer bytes %0d/%0d %0d/%0d %0d/%0d %0d/%0d)",
+                         limit, sent[0], model.first_beat_bytes(0), sent[1], model.first_beat_bytes(1), sent[2],
+                         model.first_beat_bytes(2), sent[3], model.first_beat_bytes(3)));
+      end
+    end while (!ready);
+  endtask
+
+  // Strobe at the port; busy = the sequencer is known to be in a symbol. Lines
+  // in starve_mask are expected to be skipped, and every other enabled line to run.
   task automatic strobe(logic [3:0] sync, bit busy = 1'b0);
     int queued;
-    if (!busy)
+    logic [3:0] skip;
+    if (!busy) begin
       wait_idle();
+      wait_first_beats(40000);
+    end
     next_cycle();
     if (tbl_dirty && sync != 0)
       fail("bench: a sync strobe while table writes may still be in flight");
@@ -639,8 +705,12 @@ module txenc_tb;
                    model.staged_bytes(l, sync[l]));
       queued = model.expected.size();
       strobe_at = int'(cycle);
-      model.strobe(sync);
-      pend_shadow = pend_shadow & ~sync;
+      skip = '0;
+      for (int l = 0; l < 4; l++)
+        skip[l] = model.enabled[l] && starve_mask[l];
+      model.strobe(sync, skip);
+      pend_shadow = pend_shadow & ~model.flipped;
+      skip_shadow = skip_shadow | skip;
       if (model.expected.size() > queued)
         await_symbol = model.symbols - 1;
       if (model.error != "")
@@ -717,8 +787,10 @@ module txenc_tb;
     apb_write(REG_CTRL, 32'(mask));
     for (int l = 0; l < 4; l++) begin
       model.set_enable(l, mask[l]);
-      if (rising[l])
+      if (rising[l]) begin
         sent[l] = 0;
+        accept_cycle[l].delete();
+      end
     end
     apb_flush();
     enables_changed = int'(cycle);
@@ -790,8 +862,11 @@ module txenc_tb;
     enables_changed = int'(cycle);
     feed_mask = '0;
     feed_holding = 1'b0;
-    for (int l = 0; l < 4; l++)
+    for (int l = 0; l < 4; l++) begin
       sent[l] = 0;
+      accept_cycle[l].delete();
+    end
+    skip_shadow = '0;
     tbl_index = '0;
     tbl_sel = 1'b0;
     tbl_line = 0;
@@ -861,7 +936,8 @@ module txenc_tb;
     for (int l = 0; l < 4; l++)
       expected_status[8 + l] = model.plane[l];
     expected_status[12] = overrun;
-    apb_expect(REG_STATUS, 32'h0000_3fff, expected_status, "STATUS");
+    expected_status[19:16] = skip_shadow;
+    apb_expect(REG_STATUS, 32'h000f_3fff, expected_status, "STATUS");
     apb_expect(REG_PEND, 32'h0000_000f, 32'(pend_shadow), "PEND");
   endtask
 
@@ -1115,6 +1191,8 @@ module txenc_tb;
 
   // Tone counts of 2 mod 4: last beat with two empty slots
   task automatic run_half_beat();
+    wait_idle();
+    set_lines(4'h0, 4'h0);
     feed_mode = FEED_HONOUR;
     ready_mode = READY_RANDOM;
     ready_low_percent = 20;
@@ -1628,6 +1706,96 @@ module txenc_tb;
     check_status(4'h0, 1'b0);
   endtask
 
+  // pc_ready low for one to four cycles from every last beat of a short
+  // four-line symbol, then the random stalls at line edges of run_backpressure
+  task automatic run_gap_backpressure();
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_LAST;
+    load_line(0, 252, 16, 1, 1, 24, COUNTS_MIXED);
+    load_line(1, 100, 4, 1, 1, 10, COUNTS_MIXED);
+    load_line(2, 40, 8, 3, 4, 36, COUNTS_MIXED);
+    load_line(3, 36, 0, 1, 1, 2, COUNTS_MIXED);
+    apb_flush();
+    set_lines(4'hf, 4'hf);
+    for (int s = 0; s < 4; s++)
+      strobe(s == 0 ? 4'hf : 4'h0);
+    wait_symbol_done();
+    $display("%0d last beats held with pc_ready low", boundary_stalls);
+    if (boundary_stalls != 16)
+      fail($sformatf("bench: %0d last beats held, expected 16", boundary_stalls));
+    check_status(4'h0, 1'b0);
+
+    wait_idle();
+    set_lines(4'h0, 4'h0);
+    run_backpressure();
+  endtask
+
+  // Line 0's framer feed stops after exactly its first symbol, so its window
+  // is dry at the next strobes. Lines 1 to 3 must still run, line 2 with its
+  // swap, while line 0 is skipped and keeps its sync flag until it runs again.
+  task automatic run_starved_line();
+    longint bits;
+    int chunks;
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    stall_limit = 3000;
+
+    // line 0 without parity or interleaving: 66 tones of 15 bits take 953
+    // bits, which leaves 7 bits of 15 whole chunks after the last pair's 27
+    config_line(0, 120, 0, 1, 1, 66);
+    load_order(0, 66, 1);
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = i < 66 ? 4'd15 : 4'd0;
+    load_counts(0, 66);
+    load_line(1, 120, 8, 1, 1, 64, COUNTS_MIXED);
+    load_line(2, 200, 16, 7, 3, 128, COUNTS_MIXED);
+    load_line(3, 60, 4, 1, 1, 62, COUNTS_MIXED);
+    apb_write(REG_PEND, 32'hf);
+    apb_flush();
+    bits = model.symbol_bits(0, !model.plane[0]);
+    chunks = int'((bits + 63) / 64);
+    if (64 * chunks - bits >= PAIRS_PER_CYCLE * 29)
+      fail($sformatf("bench: line 0's table leaves %0d bits, enough for a beat", 64 * chunks - bits));
+    feed_limit[0] = 8 * chunks;
+    set_lines(4'hf, 4'hf);
+    while (sent[0] < feed_limit[0])
+      next_cycle();
+    wait_staged(4'he, 4'hf, 20000);
+    strobe(4'hf);
+    wait_symbol_done();
+
+    // bit swaps for lines 0 and 2, then sync flags for both while line 0 is dry
+    fill_counts(66, COUNTS_MIXED);
+    load_counts(0, 66);
+    fill_counts(128, COUNTS_MIXED);
+    load_counts(2, 128);
+    apb_write(REG_PEND, 32'h5);
+    apb_flush();
+    starve_mask = 4'h1;
+    strobe(4'b0101);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    // a second flag for line 0 while it holds one has no further effect
+    strobe(4'b0001);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    apb_write(REG_STATUS, 32'h0001_0000);
+    skip_shadow = '0;
+    check_status(4'h0, 1'b0);
+
+    // feed back: line 0 runs with its held swap
+    starve_mask = 4'h0;
+    feed_limit[0] = -1;
+    wait_staged(4'h1, 4'h1, 20000);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
   int watchdog_cycles = 300000;
@@ -1657,7 +1825,10 @@ module txenc_tb;
       "traffic": run_traffic();
       "backpressure": run_backpressure();
       "interleaver": run_interleaver();
-      "bit_tables": run_bit_tables();
+      "bit_tables": begin
+        run_bit_tables();
+        run_half_beat();
+      end
       "half_beat": run_half_beat();
       "sync_strobe": run_sync_strobe();
       "core_reset": run_core_reset();
@@ -1665,6 +1836,8 @@ module txenc_tb;
       "bist": run_bist();
       "registers": run_registers();
       "ring_full": run_ring_full();
+      "gap_backpressure": run_gap_backpressure();
+      "starved_line": run_starved_line();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
