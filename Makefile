@@ -32,7 +32,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
 .PHONY: all synth floorplan place cts grt route final gds lec early check-floorplan check-spares \
-  check-clock check-tools ci clean FORCE
+  check-clock check-resets check-tools ci clean FORCE
 all: gds
 
 # Key of a stage: $(1) key file, $(2) input files
@@ -144,6 +144,14 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 	  --synth-area $(SYNTH_DIR)/area.rpt
 
+# No flip-flop of the synthesized netlist may be reset asynchronously by the
+# reset input of the other clock (RESETS_NETLIST takes another netlist)
+RESETS_NETLIST ?= $(SYNTH_DIR)/txenc.v
+
+check-resets: $(RESETS_NETLIST)
+	python3 scripts/check_resets.py --netlist $(RESETS_NETLIST) --liberty $(SLOW_LIBS) \
+	  --domain core_clk=core_rst_n --domain apb_clk=apb_rst_n
+
 # Scan shift through every chain of the placed netlist, checked against the
 # chains that the stitching logged
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
@@ -179,7 +187,7 @@ check-clock: $(RESULTS)/6_final.odb
 signoff: gds
 	@status=0; \
 	signoff run signoff/txenc.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k lec check-floorplan check-spares check-clock xprop-sim \
+	$(MAKE) -k lec check-floorplan check-spares check-clock check-resets xprop-sim \
 	  scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
@@ -194,7 +202,7 @@ check-tools:
 ci:
 	@status=0; \
 	signoff run signoff/txenc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS) || status=1; \
-	$(MAKE) -k place lec early check-floorplan scan-sim xprop-sim || status=1; \
+	$(MAKE) -k place check-resets lec early check-floorplan scan-sim xprop-sim || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; echo "ci: PASS"
 
 clean:

@@ -66,7 +66,7 @@ Findings
      - Each reset is synchronized into the other domain, and either one
        clears both halves, the synchronizers and the read handshake. While
        the core is in reset APB answers at once with pslverr. Writes in
-       flight are lost.
+       flight are lost. The clearing was changed by the fix of finding 10.
      - test=core_reset and test=apb_reset: each reset alone during a table
        load and in mid-traffic, and an APB access in the first cycle after
        each reset ends. Both pass.
@@ -135,6 +135,29 @@ Findings
        runs/route_first.rst: routed, slow-corner setup WNS +0.78 ns with no
        failing path, and the remainder loop is not among the worst paths.
        Neither report prints this path's own slack.
+   * - 10
+     - A reset of one domain alone could replay an old write. With the
+       write FIFO empty and both pointers at 5, apb_rst_n falls just before
+       a core_clk edge. The AND of the two resets cleared the core half's
+       pointer and synchronizer flops on their reset pins, each at its own
+       time, so for a moment the pointers differed and the edge wrote an old
+       FIFO word into a register or table. core_rst_n disturbed the running
+       APB half in the same way. RTL simulation clears every bit at once,
+       and timing checks do not cover the path.
+     - high
+     - No flop takes the other domain's reset on its reset pin, and none
+       that the other half samples changes except at its own edges. After a
+       core reset the core half closes, the APB half clears its half and
+       answers with held, the core half clears its own, and both open again
+       (hold, held and pending, given under Resets in the specification).
+       The APB reset leaves the crossing alone, and a write cut off by it
+       never becomes visible to the core.
+     - ``make check-resets`` on the synthesized netlist (fails on the old
+       netlist with 63 apb_clk flops reset by core_rst_n and 56 core_clk
+       flops reset by apb_rst_n, passes now). test=apb_reset and
+       test=core_reset: each reset alone at 24 phases against the other
+       clock, with writes in the FIFO or an empty FIFO away from pointer 0,
+       and an access in the first cycle after the reset. Both pass.
 
 The review also worked through these parts of the plan and found them sound:
 the symbol timing (8,195 cycles is 37.5% of 21,875, and 16,387 at two tones a

@@ -340,6 +340,10 @@ waits, the slave looks at it again in every access cycle.
    * - Any access while the core is in reset
      - In the first access cycle, with ``apb_pslverr``
      - None. A read returns 0.
+   * - Access to a mapped address after a core reset, before the crossing
+       has opened again
+     - Waits, and is then taken as above
+     - As above
 
 A read crosses into core_clk as a request with a held address. The register
 file captures the address in one core_clk cycle and the data in the next,
@@ -748,32 +752,38 @@ Where requests meet
        read returns 0.
    * - Core in reset
      - ``fr_ready`` and ``pc_valid`` are low, and ``st_strobe`` and
-       ``bist_en`` are ignored. Every APB access completes in its first
-       access cycle with ``apb_pslverr`` and no effect. An access that is
-       waiting when the core reset is asserted completes within 2 apb_clk
-       cycles with ``apb_pslverr``. Writes posted but not yet applied are
-       lost.
+       ``bist_en`` are ignored. The APB side sees the core reset at most 3
+       apb_clk cycles after ``core_rst_n`` falls. From then on every APB
+       access completes in its first access cycle with ``apb_pslverr`` and
+       no effect, and an access that is waiting completes the same way within
+       one more cycle. A write that completed before, or in those 3 cycles,
+       is lost if the core had not applied it yet. No write is applied after
+       the reset.
    * - APB in reset
-     - ``apb_pready`` is low, so no access completes. The core goes on
-       unchanged. Writes posted but not yet applied are lost and are never
-       applied later.
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the
+       fall of ``apb_rst_n``, so no access completes. The requester keeps
+       ``apb_psel`` low while ``apb_rst_n`` is low. The core goes on
+       unchanged. Every write that completed before ``apb_rst_n`` fell is
+       applied, in order, and a write whose transfer was cut off by the
+       reset never is.
    * - First cycles after core_rst_n rises
      - Let r be the first cycle with ``core_rst_n`` high. ``fr_ready`` is
        low, since every line is disabled, and ``pc_valid`` is low. A strobe
        or ``bist_en`` in cycles r to r + 3 is ignored, from r + 5 it is
        acted on, and in r + 4 either may happen, because every unit takes
-       its reset through a second, local synchronizer. The APB side leaves
-       the core reset at the second or third apb_clk edge after the rise. An
-       APB access whose setup phase ends at or before that edge completes
-       with ``apb_pslverr`` and no effect, so an access within about 2 to 3
-       apb_clk cycles of the rise may still get ``apb_pslverr``. Later
-       accesses are served normally.
+       its reset through a second, local synchronizer. The APB side sees the
+       core out of reset at most 3 core_clk plus 3 apb_clk cycles after the
+       rise, and an APB access whose setup phase ends before that completes
+       with ``apb_pslverr`` and no effect. A later access waits with
+       ``apb_pready`` low until the APB crossing has been cleared and opened
+       again (see Resets in the specification), at most 15 core_clk plus 14
+       apb_clk cycles after the rise (about 23 apb_clk cycles), and is then
+       served normally. Both clocks must run.
    * - First cycle after apb_rst_n rises
      - The APB slave stays in reset until the release has passed its
-       synchronizers, at the second or third apb_clk edge after the rise.
+       synchronizer, at the second or third apb_clk edge after the rise.
        An access that starts in the first apb_clk cycle after the rise waits
        with ``apb_pready`` low until then, and is then served normally,
-       provided the core is out of reset. When the rise falls within the
-       setup window of an apb_clk edge, the slave's two reset synchronizers
-       can release one edge apart, and an access that is open in that cycle
-       completes with ``apb_pslverr`` and no effect instead.
+       provided the core is out of reset and the APB crossing is open. A
+       write still waits for room, since the writes posted before the reset
+       stay in the FIFO.

@@ -717,31 +717,105 @@ timer sends the sync flag with the next strobe. PEND_DONE is cleared when the
 swap happens. In Rev A it is status only and the swap happens whatever its
 value.
 
+Writes are posted, so a write that has completed on APB may still wait in
+the crossing. A core reset drops such writes and returns the registers to
+their reset values, so software writes the configuration again after one,
+and any table words it wrote just before the reset. After an APB reset
+every write that completed before it is still applied, in order, and
+nothing needs to be written again.
+
 
 Resets
 ======
 
 The two resets, ``core_rst_n`` and ``apb_rst_n``, are asynchronous and active
-low. Each passes a ``txenc_rst_sync`` in its own domain and is also
-synchronized into the other domain. The write FIFO (both halves), its
-synchronizers and the read handshake are reset when either reset is asserted,
-so a reset of one domain alone loses the writes in flight and never replays
-stale ones. ``scan_mode`` holds every synchronized reset released.
+low. Each passes a ``txenc_rst_sync`` in its own domain (``u_core_rst`` and
+``u_apb_rst``), which asserts at once and releases two edges after the input
+rises. A flip-flop takes on its reset pin only the reset of its own clock,
+never the other one, and ``scan_mode`` holds every synchronized reset
+released. ``make check-resets`` holds the synthesized netlist to that rule.
 
-The synchronized core reset does not fan out across the die. Each unit, and
-the core half of the APB crossing, takes its reset from a local synchronizer
-of the same depth (``u_rst_in`` to ``u_rst_out`` and ``u_rst_cross`` in
-``txenc``), so each reset net spans one unit. A single reset net had been
-strung into about 60 buffers across the die and missed its recovery checks
-by 0.49 ns (runs/place_resetdist.rst). Every unit is still released in the
-same cycle, two cycles later than the first synchronizer alone would release
-it.
+The synchronized core reset does not fan out across the die. Each unit takes
+its reset from a local synchronizer of the same depth (``u_rst_in`` to
+``u_rst_out`` in ``txenc``), so each reset net spans one unit. A single reset
+net had been strung into about 60 buffers across the die and missed its
+recovery checks by 0.49 ns (runs/place_resetdist.rst). Every unit is still
+released in the same cycle, two cycles later than the first synchronizer
+alone would release it.
 
-Both flops of each first synchronizer take a raw reset input (``core_rst_n``,
-``apb_rst_n`` or their AND) on their asynchronous reset pins, and they are in
-the scan chains. In shift mode both reset inputs must therefore be held high,
-or those flops hold their chains at 0. The local synchronizers take the
-synchronized reset, which ``scan_mode`` holds released.
+Both flops of each first synchronizer take a raw reset input on their
+asynchronous reset pins, and they are in the scan chains. In shift mode both
+reset inputs must therefore be held high, or those flops hold their chains
+at 0. The local synchronizers take the synchronized reset, which
+``scan_mode`` holds released.
+
+APB crossing
+------------
+
+The APB crossing (``txenc_apb_fifo``) has a half in each domain, and each
+half samples state of the other half: the FIFO pointers, the held FIFO
+words, and the read request and answer with their held address and data.
+If a reset cleared one half on its reset pins, a pointer could change
+between the other half's clock edges, one bit at a time as the reset
+reaches each flop, and the other half could take an old FIFO word as a new
+write. No flop that the other half samples is therefore on a reset pin, and
+none changes except at its own clock edges, by one Gray step or a clear
+while the other half is closed.
+
+The core reset reaches the crossing as a level, ``rst_n`` sampled by a
+two-flop synchronizer in each domain (``u_core_run`` on core_clk and
+``u_core_up`` on apb_clk). ``core_run`` falls two core_clk edges after the
+reset asserts and rises in the cycle in which every unit is released. After a
+core reset the core half runs this sequence, with ``hold`` and ``pending``
+from the core half and ``held`` from the APB half, each a flop crossing
+through a two-flop synchronizer:
+
+#. While ``core_run`` is low, the core half is closed: it takes no FIFO
+   word and answers no read. ``pending`` is high and ``hold`` low.
+#. Once ``core_run`` is high and ``held`` is seen low, the core half raises
+   ``hold``.
+#. The APB half, seeing ``hold``, accepts no write or read. It clears its
+   write pointer and read request on every edge, and raises ``held`` two
+   edges after the first clear.
+#. The core half, seeing ``held``, clears its read pointer and read answer
+   in that edge, keeps ``hold`` for one more edge, and drops it.
+#. The APB half, seeing ``hold`` low, drops ``held``.
+#. The core half, seeing ``held`` low, opens and drops ``pending``.
+#. The APB half opens once it sees ``pending`` low.
+
+Both pointers are then 0, and neither changed while the other half could
+use it. ``hold`` rises only while ``held`` is seen low and falls only once
+it is seen high, and ``held`` follows ``hold``, so neither half acts on an
+answer left from an earlier sequence, for instance one that a second core
+reset cut short. ``pending`` keeps the APB half closed from the core reset
+until the core half has opened.
+
+Both clocks must run for the sequence to end. From the rise of
+``core_rst_n`` the crossing opens after at most 15 core_clk cycles plus 14
+apb_clk cycles, about 451 ns or 23 apb_clk cycles at the nominal clocks:
+the release of every unit (5 core_clk cycles, the first synchronizer's
+uncertain edge included), ``hold`` (1), its crossing (3 apb_clk), ``held``
+(3), its crossing (3 core_clk), the clears (2), ``hold`` low crossing and
+``held`` falling (4 apb_clk), ``held`` low crossing and the core half opening
+(4 core_clk), ``pending`` crossing (3 apb_clk), and the push of a waiting
+write (1 apb_clk). Each crossing is counted at three edges of the receiving
+clock, two for the synchronizer and one for the phase and a late resolution.
+In test=core_reset a write posted 6 apb_clk cycles after the rise completed
+within 19 apb_clk cycles of the rise (20 with seed 2).
+
+The APB reset does not touch the crossing. Only the APB answer registers
+(``apb_pready``, ``apb_pslverr``, ``apb_prdata``), a waiting read, ``held``
+with its counter and the flag that publishes a new FIFO word are on its
+reset pins. Of these the core half samples only ``held``, a single bit,
+whose fall at any time is safe in the sequence above. A word is written into
+the FIFO in the edge that takes the write and becomes visible to the core
+half one edge later, in the edge that completes the transfer, through a flag
+that the APB reset clears at once. A write that has not completed when
+``apb_rst_n`` falls, even one whose signals the requester's own reset
+changed between edges, therefore never reaches the core, and every write
+that completed before is applied in order. A read that is waiting when the
+APB reset asserts is dropped. The core may still answer it, and the answer
+is discarded, since reads have no side effects.
 
 .. list-table::
    :header-rows: 1
@@ -753,13 +827,14 @@ synchronized reset, which ``scan_mode`` holds released.
    * - core_rst_n
      - All core_clk state: registers, enables, plane selects, ring pointers,
        remainders, windows, trellis states, output buffer. The write FIFO and
-       read handshake.
-     - Macro contents. APB side state other than the FIFO and handshake.
+       the read handshake are cleared by the sequence above, so the writes
+       not yet applied are lost.
+     - Macro contents. The APB answer registers.
    * - apb_rst_n
-     - The APB slave, the write FIFO and the read handshake. Writes posted
-       but not yet applied are lost.
+     - The APB answer registers and a waiting read. A write whose transfer
+       has not completed is dropped.
      - Every core_clk register, the tables and the traffic, which go on
-       unchanged.
+       unchanged. Every write that completed before the reset is applied.
 
 What the ports do during each reset and in the cycles after it is given in
 the interface description.

@@ -76,10 +76,8 @@ module txenc
   // Resets
   logic rst_n;
   logic apb_reset_n;
-  logic joint_rst_n;
-  logic core_cross_sync_n;
-  logic core_cross_rst_n;
-  logic apb_cross_rst_n;
+  logic core_run;
+  logic core_up;
   logic rst_regs_n;
   logic rst_bist_n;
   logic rst_in_n;
@@ -90,8 +88,6 @@ module txenc
   logic rst_bitx_n;
   logic rst_qam_n;
   logic rst_out_n;
-
-  assign joint_rst_n = core_rst_n & apb_rst_n;
 
   txenc_rst_sync u_core_rst (
     .clk         (core_clk),
@@ -107,32 +103,28 @@ module txenc
     .rst_n       (apb_reset_n)
   );
 
-  // Either reset clears both halves of the APB crossing
-  txenc_rst_sync u_core_cross_rst (
-    .clk         (core_clk),
-    .async_rst_n (joint_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (core_cross_sync_n)
+  // Core reset seen by the APB crossing
+  // Both halves take it as a level sampled at their own clock edges, never on
+  // a reset pin, so no crossing flop changes between edges when the core resets.
+  // core_run follows the release of every unit to the cycle.
+  txenc_sync u_core_run (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_run)
   );
 
-  txenc_rst_sync u_apb_cross_rst (
-    .clk         (apb_clk),
-    .async_rst_n (joint_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (apb_cross_rst_n)
+  txenc_sync u_core_up (
+    .clk   (apb_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_up)
   );
 
   // Reset distribution
-  // The synchronized core resets reach every unit through a local synchronizer
+  // The synchronized core reset reaches every unit through a local synchronizer
   // of the same depth, so that each net spans one unit and not the whole die;
-  // every unit, and the core half of the APB crossing, is released in one cycle.
-  txenc_rst_sync u_rst_cross (
-    .clk         (core_clk),
-    .async_rst_n (core_cross_sync_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (core_cross_rst_n)
-  );
-
+  // every unit is released in one cycle.
   txenc_rst_sync u_rst_regs (
     .clk         (core_clk),
     .async_rst_n (rst_n),
@@ -314,7 +306,7 @@ module txenc
   txenc_apb u_apb (
     .apb_clk          (apb_clk),
     .apb_rst_n        (apb_reset_n),
-    .apb_cross_rst_n  (apb_cross_rst_n),
+    .core_up          (core_up),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -324,7 +316,7 @@ module txenc
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .clk              (core_clk),
-    .core_cross_rst_n (core_cross_rst_n),
+    .core_run         (core_run),
     .creg_wr_valid    (creg_wr_valid),
     .creg_wr_ready    (creg_wr_ready),
     .creg_wr_addr     (creg_wr_addr),

@@ -2,12 +2,13 @@
 // Writes are posted into the crossing FIFO and answered when there is room.
 // A read waits until every earlier write has been taken by the core, then
 // asks the core and answers with its data. An unmapped address, or any access
-// while the core is in reset, is answered at once with pslverr.
+// while the core is in reset, is answered at once with pslverr. While the
+// crossing is closed after a core reset, an access waits.
 
 module txenc_apb (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
-  input  logic        apb_cross_rst_n,
+  input  logic        core_up,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -18,7 +19,7 @@ module txenc_apb (
   output logic        apb_pslverr,
 
   input  logic        clk,
-  input  logic        core_cross_rst_n,
+  input  logic        core_run,
   output logic        creg_wr_valid,
   input  logic        creg_wr_ready,
   output logic [5:0]  creg_wr_addr,
@@ -33,6 +34,8 @@ module txenc_apb (
   logic [5:0]  index;
   logic        mapped;
   logic        open;
+  logic        cross_open;
+  logic        refuse;
   logic        push;
   logic        room;
   logic        empty;
@@ -40,9 +43,7 @@ module txenc_apb (
   logic        read_done;
   logic [31:0] read_data;
   logic        read_wait;
-  logic        main_ready;
-  logic        main_error;
-  logic        down_ready;
+  logic        read_abort;
 
   // Address decode
   assign word = apb_paddr[11:2];
@@ -66,51 +67,50 @@ module txenc_apb (
   // setup-phase values, so pready comes from a register and a write with room
   // completes in its first access cycle.
   assign open = apb_psel & ~(apb_penable & apb_pready);
-  assign push = open & apb_pwrite & mapped & room;
-  assign read_start = open & ~apb_pwrite & mapped & ~read_wait & empty;
+  assign refuse = open & (~mapped | ~core_up);
+  assign push = open & apb_pwrite & mapped & core_up & cross_open & room;
+  assign read_start = open & ~apb_pwrite & mapped & core_up & cross_open & ~read_wait & empty;
+  assign read_abort = ~core_up | ~cross_open;
 
-  // Main answer, held in reset while either domain is
-  always_ff @(posedge apb_clk or negedge apb_cross_rst_n) begin
-    if (!apb_cross_rst_n) begin
-      main_ready <= 1'b0;
-      main_error <= 1'b0;
+  // Answer
+  // A read that is waiting when the crossing closes is answered with pslverr,
+  // because its request is cleared with the crossing.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
       read_wait <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      main_ready <= 1'b0;
-      main_error <= 1'b0;
-      if (open && !mapped) begin
-        main_ready <= 1'b1;
-        main_error <= 1'b1;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      if (read_wait) begin
+        if (read_abort) begin
+          read_wait <= 1'b0;
+          apb_pready <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata <= '0;
+        end else if (read_done) begin
+          read_wait <= 1'b0;
+          apb_pready <= 1'b1;
+          apb_prdata <= read_data;
+        end
+      end else if (refuse) begin
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
         apb_prdata <= '0;
       end else if (push) begin
-        main_ready <= 1'b1;
+        apb_pready <= 1'b1;
       end else if (read_start) begin
         read_wait <= 1'b1;
-      end else if (read_wait && read_done) begin
-        read_wait <= 1'b0;
-        main_ready <= 1'b1;
-        apb_prdata <= read_data;
       end
     end
   end
 
-  // Error answer while the core is in reset. While this register runs, the joint
-  // reset can be low only because of the core reset, since an APB reset clears it.
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      down_ready <= 1'b0;
-    end else begin
-      down_ready <= open & ~apb_cross_rst_n;
-    end
-  end
-
-  assign apb_pready = main_ready | down_ready;
-  assign apb_pslverr = main_error | down_ready;
-
   txenc_apb_fifo u_fifo (
     .apb_clk          (apb_clk),
-    .apb_cross_rst_n  (apb_cross_rst_n),
+    .apb_rst_n        (apb_rst_n),
+    .open             (cross_open),
     .push             (push),
     .push_addr        (index),
     .push_data        (apb_pwdata),
@@ -121,7 +121,7 @@ module txenc_apb (
     .read_done        (read_done),
     .read_data        (read_data),
     .clk              (clk),
-    .core_cross_rst_n (core_cross_rst_n),
+    .core_run         (core_run),
     .creg_wr_valid    (creg_wr_valid),
     .creg_wr_ready    (creg_wr_ready),
     .creg_wr_addr     (creg_wr_addr),

@@ -212,6 +212,11 @@ from = ["u_apb.u_fifo.write_gray*", "u_apb.u_fifo.read_gray*", "u_apb.u_fifo.req
 reason = "Gray-coded FIFO pointers and the read request and answer toggles, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_fifo.core_hold*", "u_apb.u_fifo.core_pending*", "u_apb.u_fifo.held*", "u_core_rst.stage*"]
+reason = "the clearing sequence of the APB crossing after a core reset (hold, pending, held) and the synchronized core reset seen by the APB side, each a single flop into a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_fifo.entry*", "u_apb.u_fifo.request_addr*", "u_apb.u_fifo.answer_data*"]
 reason = "FIFO words and the held read address and answer, read only after the pointer or toggle that covers them has crossed"

@@ -1191,6 +1191,309 @@ module txenc_tb;
       fail($sformatf("strobe with sync to first tone %0d cycles, limit %0d", worst, LATENCY_LIMIT));
   endtask
 
+  //--------------------------------------------------------------------------
+  // Reset sweeps of the APB crossing
+  // Each domain's reset alone, asserted at a stepped phase against the other
+  // clock, while posted writes wait in the FIFO or while the FIFO is empty with
+  // its pointers away from 0. The configuration registers of the disabled lines
+  // must then hold, for some prefix of the writes issued on the bus, the last
+  // value that prefix wrote, so a write may be lost but never applied twice or
+  // out of order. An access in the first apb_clk cycle after the reset ends is
+  // checked as well.
+  localparam int SWEEP_STEPS = 24;
+  localparam int SWEEP_REGS = 12;
+
+  typedef struct {
+    int reg_index;
+    int a;
+    int b;
+  } sweep_write_t;
+
+  sweep_write_t sweep_burst[$];
+  int sweep_tickets[$];
+  int sweep_wait_max = 0;
+  int sweep_issued = 0;
+  int sweep_applied = 0;
+
+  function automatic logic [11:0] sweep_addr(int reg_index);
+    return lcfg(reg_index / 3, 4 * (reg_index % 3));
+  endfunction
+
+  function automatic logic [31:0] sweep_mask(int reg_index);
+    case (reg_index % 3)
+      0: return 32'h1fff;
+      1: return 32'h7fff;
+      default: return 32'h3fff;
+    endcase
+  endfunction
+
+  // RS: a = K, b = R; ILV: a = I, b = D; TONES: a = NT
+  function automatic logic [31:0] sweep_value(sweep_write_t w);
+    case (w.reg_index % 3)
+      0: return 32'((w.b << 8) | (w.a + w.b));
+      1: return 32'((w.b << 8) | w.a);
+      default: return 32'(w.a);
+    endcase
+  endfunction
+
+  // Register value that the model's configuration gives
+  function automatic logic [31:0] model_value(int reg_index);
+    int l;
+    l = reg_index / 3;
+    case (reg_index % 3)
+      0: return 32'((model.lines[l].r << 8) | model.lines[l].n);
+      1: return 32'((model.lines[l].depth << 8) | model.lines[l].block);
+      default: return 32'(model.lines[l].tones);
+    endcase
+  endfunction
+
+  function automatic void model_apply(sweep_write_t w);
+    int l;
+    l = w.reg_index / 3;
+    case (w.reg_index % 3)
+      0: model.lines[l].configure(w.a + w.b, w.b, model.lines[l].block, model.lines[l].depth, model.lines[l].tones);
+      1: model.lines[l].configure(model.lines[l].n, model.lines[l].r, w.a, w.b, model.lines[l].tones);
+      default: model.lines[l].configure(model.lines[l].n, model.lines[l].r, model.lines[l].block, model.lines[l].depth,
+                                        w.a);
+    endcase
+  endfunction
+
+  // A legal value for one configuration register: K a multiple of 4 and R
+  // even, I with D = 1, an even tone count
+  function automatic sweep_write_t sweep_pick();
+    sweep_write_t w;
+    w.reg_index = int'(rnd(4) % SWEEP_REGS);
+    case (w.reg_index % 3)
+      0: begin
+        w.b = 2 * int'(rnd(4) % 9);
+        w.a = 4 * (1 + int'(rnd(4) % 50));
+      end
+      1: begin
+        w.a = 1 + int'(rnd(4) % 255);
+        w.b = 1;
+      end
+      default: begin
+        w.a = 2 * (1 + int'(rnd(4) % 4096));
+        w.b = 0;
+      end
+    endcase
+    return w;
+  endfunction
+
+  // Post a burst of writes; the FIFO holds 8, so longer bursts also wait for room
+  task automatic sweep_post(int count);
+    sweep_burst.delete();
+    sweep_tickets.delete();
+    for (int i = 0; i < count; i++) begin
+      sweep_write_t w;
+      w = sweep_pick();
+      sweep_burst.push_back(w);
+      sweep_tickets.push_back(apb_push(1'b1, sweep_addr(w.reg_index), sweep_value(w), -1));
+    end
+  endtask
+
+  task automatic sweep_read_all(output logic [31:0] values[SWEEP_REGS]);
+    for (int r = 0; r < SWEEP_REGS; r++) begin
+      logic [31:0] data;
+      apb_read(sweep_addr(r), data);
+      values[r] = data & sweep_mask(r);
+    end
+  endtask
+
+  // The issued writes of the burst: the model must match the registers after
+  // some prefix of them (exactly the first required ones, unless required is
+  // negative), and is left at that prefix
+  task automatic sweep_check_prefix(int issued, int required, string what);
+    logic [31:0] values[SWEEP_REGS];
+    logic [31:0] start[SWEEP_REGS];
+    logic [31:0] expected[SWEEP_REGS];
+    int matched;
+    sweep_read_all(values);
+    for (int r = 0; r < SWEEP_REGS; r++)
+      start[r] = model_value(r) & sweep_mask(r);
+    matched = -1;
+    expected = start;
+    for (int p = 0; p <= issued && matched < 0; p++) begin
+      bit same;
+      if (p > 0)
+        expected[sweep_burst[p - 1].reg_index] = sweep_value(sweep_burst[p - 1]) & sweep_mask(sweep_burst[p - 1].reg_index);
+      same = required < 0 || p == required;
+      for (int r = 0; r < SWEEP_REGS; r++)
+        if (values[r] !== expected[r])
+          same = 1'b0;
+      if (same)
+        matched = p;
+    end
+    if (matched < 0) begin
+      for (int r = 0; r < SWEEP_REGS; r++)
+        $display("  register %03h reads %08h, before the burst %08h", sweep_addr(r), values[r], start[r]);
+      for (int i = 0; i < issued; i++)
+        $display("  write %0d of %0d: %03h <= %08h", i, issued, sweep_addr(sweep_burst[i].reg_index),
+                 sweep_value(sweep_burst[i]));
+      if (required >= 0)
+        fail($sformatf("%s: the configuration registers do not match the model after the %0d of %0d writes that completed before it",
+                       what, required, issued));
+      else
+        fail($sformatf("%s: the configuration registers match the model after none of the first 0 to %0d writes issued before it",
+                       what, issued));
+    end
+    for (int i = 0; i < matched; i++)
+      model_apply(sweep_burst[i]);
+    sweep_issued += issued;
+    sweep_applied += matched;
+  endtask
+
+  // Marker access in the first apb_clk cycle after a reset: TBL_ADDR
+  task automatic sweep_marker(int step, output int ticket, output logic [31:0] value);
+    value = 32'((step * 613 + 77) & 32'h7fff);
+    ticket = apb_push(1'b1, REG_TBL_ADDR, value, -1);
+  endtask
+
+  task automatic sweep_apb_reset();
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      int count;
+      int queued;
+      int completed;
+      int ticket;
+      int waited;
+      logic [31:0] marker;
+      logic [31:0] data;
+      bit empty_fifo;
+
+      // writes in flight, or an empty FIFO after a read
+      empty_fifo = step % 3 == 2;
+      count = 2 + int'(rnd(4) % 9);
+      @(negedge apb_clk);
+      sweep_post(count);
+      if (empty_fifo) begin
+        apb_read(REG_ID, data);
+        @(negedge apb_clk);
+      end else begin
+        repeat (int'(rnd(4) % (2 * count + 3)))
+          @(negedge apb_clk);
+      end
+
+      // stepped phase against core_clk; a write is applied exactly when its
+      // transfer completed before the reset. The 50 ps keep the fall off the
+      // apb_clk edge, where the order of the two events would be arbitrary.
+      #(core_period * step / SWEEP_STEPS + 0.05);
+      apb_rst_n = 1'b0;
+      completed = 0;
+      foreach (sweep_tickets[i])
+        if (apb_done.exists(sweep_tickets[i]) && !apb_result_error[sweep_tickets[i]])
+          completed++;
+      queued = apb_queue.size();
+      apb_cancel();
+      repeat (1 + int'(rnd(4) % 4))
+        @(negedge apb_clk);
+      #(APB_PERIOD * ((step * 7) % SWEEP_STEPS) / SWEEP_STEPS);
+
+      // first cycle after the release: the marker write, which must be served
+      sweep_marker(step, ticket, marker);
+      apb_rst_n = 1'b1;
+      waited = 0;
+      while (!apb_done.exists(ticket)) begin
+        @(posedge apb_clk);
+        waited++;
+      end
+      if (waited > sweep_wait_max)
+        sweep_wait_max = waited;
+      if (apb_result_error[ticket])
+        fail($sformatf("APB reset step %0d: the write in the first cycle after the reset got pslverr", step));
+      apb_expect(REG_TBL_ADDR, 32'h7fff, marker, "TBL_ADDR written in the first cycle after APB reset");
+      sweep_check_prefix(count - queued, completed, $sformatf("APB reset step %0d", step));
+    end
+    tbl_index = '0;
+    tbl_sel = 1'b0;
+    tbl_line = 0;
+    apb_write(REG_TBL_ADDR, 32'h0);
+    $display("APB reset sweep: %0d steps, %0d of the %0d writes issued before a reset applied, first access after the release completed within %0d apb_clk cycles",
+             SWEEP_STEPS, sweep_applied, sweep_issued, sweep_wait_max);
+  endtask
+
+  task automatic sweep_core_reset();
+    int late_max = 0;
+    int reads_refused = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      int count;
+      int ticket;
+      int read_ticket;
+      int late_ticket;
+      int waited;
+      logic [31:0] marker;
+      logic [31:0] data;
+      sweep_write_t late;
+      bit empty_fifo;
+
+      empty_fifo = step % 3 == 2;
+      count = 2 + int'(rnd(4) % 9);
+      next_cycle();
+      sweep_post(count);
+      if (empty_fifo) begin
+        apb_read(REG_ID, data);
+        next_cycle();
+      end else begin
+        wait_cycles(int'(rnd(4) % (3 * count + 3)));
+      end
+
+      // with the FIFO empty, a read still waiting for its answer when the
+      // reset comes
+      read_ticket = -1;
+      if (empty_fifo) begin
+        read_ticket = apb_push(1'b0, REG_ID, 32'h0, -1);
+        while (apb_queue.size() > 0)
+          next_cycle();
+      end
+
+      // stepped phase against apb_clk
+      #(APB_PERIOD * step / SWEEP_STEPS);
+      core_rst_n = 1'b0;
+      apb_cancel();
+      model.core_reset();
+      wait_cycles(1 + int'(rnd(4) % 8));
+      #(core_period * ((step * 5) % SWEEP_STEPS) / SWEEP_STEPS);
+
+      // first cycle after the release: the marker may be refused or served,
+      // and a write six apb_clk cycles later must be served
+      @(negedge apb_clk);
+      sweep_marker(step, ticket, marker);
+      core_rst_n = 1'b1;
+      repeat (6)
+        @(negedge apb_clk);
+      late = sweep_pick();
+      late.reg_index = 3 * (step % 4) + 2;
+      late_ticket = apb_push(1'b1, sweep_addr(late.reg_index), sweep_value(late), 0);
+      waited = 6;
+      while (!apb_done.exists(late_ticket)) begin
+        @(posedge apb_clk);
+        waited++;
+      end
+      if (waited > late_max)
+        late_max = waited;
+      apb_wait_for(ticket);
+      if (read_ticket >= 0) begin
+        apb_wait_for(read_ticket);
+        if (apb_result_error[read_ticket])
+          reads_refused++;
+        else if (apb_result_data[read_ticket] !== ID_VALUE)
+          fail($sformatf("core reset step %0d: a read served across the reset returned %08h", step,
+                         apb_result_data[read_ticket]));
+      end
+      apb_expect(REG_TBL_ADDR, 32'h7fff, apb_result_error[ticket] ? 32'h0 : marker,
+                 $sformatf("TBL_ADDR after a write %s in the first cycle after core reset",
+                           outcome(apb_result_error[ticket])));
+      model_apply(late);
+      sweep_burst.delete();
+      sweep_check_prefix(0, 0, $sformatf("core reset step %0d", step));
+    end
+    tbl_index = '0;
+    tbl_sel = 1'b0;
+    tbl_line = 0;
+    apb_write(REG_TBL_ADDR, 32'h0);
+    $display("core reset sweep: %0d steps, %0d waiting reads refused, a write 6 apb_clk cycles after the release completed within %0d cycles",
+             SWEEP_STEPS, reads_refused, late_max);
+  endtask
+
   // Core reset alone in mid-traffic, during a table load
   task automatic run_core_reset();
     logic [31:0] data;
@@ -1198,6 +1501,7 @@ module txenc_tb;
     int ticket_write;
     int turn_base;
     int n_after[4] = '{240, 234, 228, 222};
+    sweep_core_reset();
     feed_mode = FEED_HONOUR;
     ready_mode = READY_RANDOM;
     ready_low_percent = 10;
@@ -1297,6 +1601,7 @@ module txenc_tb;
   task automatic run_apb_reset();
     logic [31:0] data;
     int ticket;
+    sweep_apb_reset();
     feed_mode = FEED_HONOUR;
     ready_mode = READY_RANDOM;
     ready_low_percent = 10;
