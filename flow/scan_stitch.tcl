@@ -36,9 +36,10 @@ proc snake {entries} {
   return [concat $west $east]
 }
 
-# A flop whose output feeds only the data pin of one other flop (a
-# synchronizer's first stage) is followed by that flop in the chain, so its
-# output reaches nothing else.
+# A flop whose output feeds only the data pin of one other flop on the same
+# clock (a synchronizer's first stage) is followed by that flop in the chain,
+# so its output reaches nothing else. A flop that feeds another clock's
+# synchronizer is not, since chains keep to one clock.
 proc follower {inst} {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} { return "" }
   set net [[$inst findITerm Q] getNet]
@@ -48,6 +49,7 @@ proc follower {inst} {
   set load [lindex $loads 0]
   if {[[$load getMTerm] getName] ne "D"} { return "" }
   if {![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} { return "" }
+  if {[clock_root [$inst findITerm CLK]] ne [clock_root [[$load getInst] findITerm CLK]]} { return "" }
   return [$load getInst]
 }
 
