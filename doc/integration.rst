@@ -319,21 +319,27 @@ Resets
 ======
 
 Both resets are asynchronous and active low. Either may be asserted alone, at
-any time and in any order, and each is released through a synchronizer in
-its own domain and in the other.
+any time and in any order. Each reaches only the flops of its own domain on
+their reset pins, and the other domain through synchronizers.
 
-* core_rst_n alone returns all core_clk state to its reset values and clears
-  the APB write FIFO and read handshake, so posted writes that were not yet
-  applied are lost. The macro contents are kept. While the core is in reset,
-  ``fr_ready`` and ``pc_valid`` are low, the strobe and ``bist_en`` are
-  ignored, and every APB access completes with ``apb_pslverr``.
-* apb_rst_n alone clears the APB slave, the FIFO and the handshake. The core
-  and its traffic go on.
+* core_rst_n alone returns all core_clk state to its reset values. The
+  posted writes that the core has not yet applied are lost, and the macro
+  contents are kept. While the core is in reset, ``fr_ready`` and
+  ``pc_valid`` are low, the strobe and ``bist_en`` are ignored, and every
+  APB access completes with ``apb_pslverr``, from at most three apb_clk
+  cycles after core_rst_n falls.
 * After core_rst_n rises, a strobe is acted on from five core_clk cycles
-  after the first cycle with core_rst_n high, and an APB access within about
-  2 to 3 apb_clk cycles of the rise may still get ``apb_pslverr``.
-* After apb_rst_n rises, an access waits with ``apb_pready`` low until the
-  slave is out of reset, two or three apb_clk edges later.
+  after the first cycle with core_rst_n high. An APB access still gets
+  ``apb_pslverr`` until the APB side sees the release, at most 3 core_clk
+  plus 3 apb_clk cycles after the rise. The two halves of the APB crossing
+  then clear their pointers in turn, each on its own clock, and an access
+  waits with ``apb_pready`` low until they have, at most about 23 apb_clk
+  cycles after the rise at the nominal clocks. Both clocks must run for
+  that.
+* apb_rst_n alone resets the APB answer registers and drops a waiting read
+  and any write whose transfer has not completed. Every write that completed
+  before it is applied in order, and the core and its traffic go on. The
+  requester must keep ``apb_psel`` low while apb_rst_n is low.
 * Every line is disabled after a core reset, and plane 0 is active while the
   tables load into plane 1, so each line's first symbol must carry its sync
   flag.
