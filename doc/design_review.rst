@@ -232,8 +232,14 @@ the symbol timing (8,195 cycles is 37.5% of 21,875, and 16,387 at two tones a
 cycle is 74.9%), the macro area and die size, the pin counts on each side,
 the SRAM read path against the period, the depth of the recursion, the port
 budgets, the time to load a table over APB, the spread of a block over the
-four banks, the per-line Reed-Solomon remainders across alternating beats,
-and the Rev B gate counts.
+four banks, and the per-line Reed-Solomon remainders across alternating
+beats. It also found the Rev B gate counts sound, which finding 10 later
+showed to be wrong for Rev A as synthesized.
+
+Findings 10 to 14 came from a later reading of the plan against the
+requirements, after the RTL freeze. Each case was first checked on the
+design as built, and each failed there before its fix
+(runs/review_cases.rst, runs/ilv_rates.rst).
 
 Status
 ======
@@ -284,6 +290,16 @@ their own:
   masked write, with four-entry queues per bank.
 * The interleaver rings are unpadded, 16,384 bytes for every D, with a
   skewed bank order at some depths in place of the region rings.
+* The Rev A line gap is an empty beat that travels to the output, one idle
+  output cycle after every line's last beat, in place of a stall cycle
+  alone.
+* A line whose bit window lacks its first beat at the strobe is skipped for
+  that symbol and flagged in STATUS.LINE_SKIP, and its sync flag waits for
+  its next transmitted symbol.
+* The APB crossing clears its halves in a request and acknowledge sequence
+  after a core reset, and an APB reset leaves it alone, in place of the
+  joint reset of both halves.
+* STATUS bits [7:4] read through kept cells for Rev B.
 * The power grid has no Metal5 in the cell area, because the planned straps
   could not be built there.
 * The channels between the macro columns are 160, 120 and 60 um wide in place

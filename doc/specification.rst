@@ -1783,3 +1783,11 @@ The first synthesis had 71,414 cells; the area pass on the interleaver, the
 mapper width of 2 and the registered crossings moved the count since, and the
 outline was kept, so the core now starts at 52.8% from synthesis
 (``make check-floorplan``).
+
+After the freeze, findings 10 to 14 of the design review changed the RTL,
+each in a commit that names its failing check (runs/review_cases.rst and
+runs/ilv_rates.rst): the kept STATUS cells for Rev B, the unpadded
+interleaver ring, the line gap carried to the port, the skipping of a line
+that is not staged, and the sequenced reset of the APB crossing. The outline
+was kept. Synthesis of the merged RTL (commit 5f2c4af) gives 64,531 cells
+(58,542 logic cells), and the core starts at 52.5%.
