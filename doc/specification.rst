@@ -1735,7 +1735,10 @@ That is 5 gates and one spare flop a line, 20 gates and four flops in all
 (24 spare cells), against the limit of 30. The read path and the clear decode
 take only rewiring. A set and a clear in one cycle leave the flag set, as for
 the other sticky bits, and PEND_DONE is still cleared at every sync flag,
-which leaves a withheld line's 0 as it was. Without the kept cells, the
+which leaves a withheld line's 0 as it was. A sync flag that a skipped line
+holds is judged when it is applied, at the strobe of the line's next
+transmitted symbol, against PEND_DONE at that time, because the gate sits on
+flip. Without the kept cells, the
 change would also need the four read-mux inputs (about two gates each), a
 STATUS write decode (about four) and the four clear decodes, about 36 gates.
 
