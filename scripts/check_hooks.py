@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 from layout_views import Report, read_def
+from netlist_views import read_liberty, read_netlist
 
 LINES = 4
 FIFO_WORD = 38
@@ -22,20 +23,13 @@ CLEAR_CELL = ("sg13g2_nand2_", {"A", "B"})
 report = Report()
 
 
-def read_liberty(paths):
+def cell_views(paths):
     """Pin directions of every cell, and which cells hold state."""
     cells = {}
-    for path in paths:
-        text = open(path).read()
-        starts = [m for m in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)", text)]
-        for index, match in enumerate(starts):
-            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-            body = text[match.end():end]
-            pins = {}
-            for pin in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)direction\s*:\s*\"?(\w+)\"?", body, re.S):
-                pins.setdefault(pin.group(1), pin.group(3))
-            state = re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable|memory)\s*\(|clock_gating_integrated_cell|clock\s*:\s*\"?true", body)
-            cells[match.group(1)] = {"pins": pins, "state": bool(state)}
+    for name, cell in read_liberty(paths).items():
+        pins = {pin: "input" for pin in cell["inputs"]}
+        pins.update({pin: "output" for pin in cell["outputs"]})
+        cells[name] = {"pins": pins, "state": cell["sequential"] or cell["gate"] or cell["stateful"]}
     return cells
 
 
@@ -43,40 +37,8 @@ def clean(name):
     return name.replace("\\", "").strip()
 
 
-def read_verilog(path):
-    """Instances of a flat netlist as name -> (master, {pin: [nets]})."""
-    text = open(path).read()
-    text = re.sub(r"//[^\n]*", "", text)
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    instances = {}
-    ports = set()
-    body = text[text.index(");") + 2:]
-    for statement in body.split(";"):
-        statement = statement.strip()
-        if not statement:
-            continue
-        declaration = re.match(r"^(input|output|inout)\b(?:\s*\[[^\]]*\])?\s*(.*)$", statement, re.S)
-        if declaration:
-            for port in declaration.group(2).split(","):
-                ports.add(clean(port))
-            continue
-        match = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
-        if not match or match.group(1) in ("wire", "module", "assign", "supply0", "supply1"):
-            continue
-        pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", match.group(3), re.S):
-            value = pin.group(2)
-            if value.startswith("{"):
-                nets = [clean(n) for n in re.findall(r"\\\S+\s|[\w.\[\]$']+", value[1:-1])]
-            else:
-                nets = [clean(value)] if value else []
-            pins[pin.group(1)] = nets
-        instances[clean(match.group(2))] = (match.group(1), pins)
-    return instances, ports
-
-
 def read_def_instances(path):
-    """Components and nets of a DEF in the same form as read_verilog."""
+    """Components and nets of a DEF as name -> (master, {pin: [nets]})."""
     design = read_def(path)
     pins = defaultdict(dict)
     for net, terms in design["nets"].items():
@@ -85,7 +47,7 @@ def read_def_instances(path):
                 pins[clean(inst)].setdefault(re.sub(r"\[\d+\]$", "", pin), []).append(clean(net))
     instances = {clean(name): (component[0], dict(pins.get(clean(name), {})))
                  for name, component in design["components"].items()}
-    return instances, set()
+    return instances
 
 
 class Netlist:
@@ -226,11 +188,11 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells and macros")
     args = parser.parse_args()
 
-    cells = read_liberty(args.liberty)
+    cells = cell_views(args.liberty)
     if args.netlist:
-        instances, _ = read_verilog(args.netlist)
+        instances = read_netlist(args.netlist, read_liberty(args.liberty))[2]
     else:
-        instances, _ = read_def_instances(args.def_file)
+        instances = read_def_instances(args.def_file)
     if not instances:
         print("check_hooks: FAIL (no instances read)")
         return 1
