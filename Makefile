@@ -188,6 +188,45 @@ check-clock: $(RESULTS)/6_final.odb
 	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc CLOCK_LIBS="$(SLOW_LIBS)" \
 	  CLOCK_OUT=$(BUILD)/clock.json $(LAYOUT_RUN) scripts/clock_report.tcl
 
+# Hand-off views of the final layout: GDS, abstract, netlist, parasitics,
+# constraints by mode, a timing model per corner and the spare-cell map.
+# VIEWS_RESULTS takes the final results of another build, which are only read.
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_OUT ?= $(BUILD)/views
+VIEWS_STITCH_LOG ?= $(subst /results/,/logs/,$(VIEWS_RESULTS))/3_1_place_gp_skip_io.log
+TYP_LIBS := $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+FAST_LIBS := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+VIEWS_RUN = VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) \
+  VIEWS_LIBS_slow="$(SLOW_LIBS)" VIEWS_LIBS_typ="$(TYP_LIBS)" VIEWS_LIBS_fast="$(FAST_LIBS)" \
+  VIEWS_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" \
+  VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  VIEWS_SDC_func=flow/txenc_func.sdc VIEWS_SDC_shift=flow/txenc_shift.sdc \
+  $(LAYOUT_RUN) flow/views.tcl
+
+.PHONY: views
+views: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_OUT)
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/txenc.gds
+	VIEWS_STEP=layout $(VIEWS_RUN) > $(VIEWS_OUT)/layout.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/layout.log; exit 1; }
+	for mode in func shift; do \
+	  VIEWS_STEP=sdc VIEWS_MODE=$$mode $(VIEWS_RUN) > $(VIEWS_OUT)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_OUT)/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in slow typ fast; do \
+	  VIEWS_STEP=model VIEWS_CORNER=$$corner $(VIEWS_RUN) > $(VIEWS_OUT)/model_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_OUT)/model_$$corner.log; exit 1; }; \
+	done
+	VIEWS_STEP=arcs $(VIEWS_RUN) > $(VIEWS_OUT)/arcs.log 2>&1 || { grep '^views' $(VIEWS_OUT)/arcs.log; exit 1; }
+	grep '^views: ' $(VIEWS_OUT)/arcs.log
+	for mode in func shift; do \
+	  VIEWS_STEP=check VIEWS_MODE=$$mode $(VIEWS_RUN) > $(VIEWS_OUT)/check_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_OUT)/check_$$mode.log; exit 1; }; \
+	  grep '^views: ' $(VIEWS_OUT)/check_$$mode.log; \
+	done
+	python3 scripts/spare_map.py --def $(VIEWS_RESULTS)/6_final.def --lef $(CELL_LEFS) \
+	  --netlist $(VIEWS_OUT)/txenc.v --stitch-log $(VIEWS_STITCH_LOG) --out $(VIEWS_OUT)/txenc_spares.csv
+
 # Every stage from the checkout to GDS, then sign-off and the project's own
 # checks on the final layout; a miss of either fails the target
 .PHONY: signoff

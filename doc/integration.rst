@@ -67,6 +67,174 @@ TopMetal2 free. Signals are routed on Metal2 to Metal5, and TopMetal1 carries
 only the grid.
 
 
+Hand-off views
+==============
+
+``make views`` writes the hand-off files into ``build/txenc/views/`` from the
+final database of the flow. ``VIEWS_RESULTS`` points it at the results folder
+of another build, which it only reads, and ``VIEWS_OUT`` moves the output.
+Rev B will get its views from the same target on the ECO database. The
+layout commands are in ``flow/views.tcl``, one session per step, and the
+spare map comes from ``scripts/spare_map.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 28
+
+   * - File
+     - Contents
+     - How it is made
+     - Limits
+   * - ``txenc.gds``
+     - The final layout with the kit's cells and the SRAM macros merged
+     - Copied from the flow's GDS
+     - None beyond the layout's own open items
+   * - ``txenc.lef``
+     - Abstract of 4,224.96 x 3,175.2 um. The 504 signal pins lie on the
+       die edge on Metal2 and Metal3, each with its antenna figures, and VDD
+       and VSS are the TopMetal1 straps.
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - Metal1 to TopMetal1 are blocked over the whole die, so the chip
+       routes around the block, reaches signal pins only at the edge and
+       joins the supply from TopMetal2.
+   * - ``txenc.v``
+     - Gate netlist of 83,686 instances: logic cells, 1,830 tie cells, the
+       12 macros and the router's 35 antenna diodes
+     - ``write_verilog`` of the final database without fill and decap cells
+     - No supply ports or connections, so a netlist for LVS needs VDD and
+       VSS added. The flow's own final netlist leaves the antenna diodes
+       out. We keep them because the parasitics and the GDS hold them.
+   * - ``txenc_nom.spef``
+     - Parasitics of all 81,774 signal nets, couplings kept
+     - ``extract_parasitics`` with the platform's rule file
+     - One extraction serves all corners. The platform has a single rule
+       file, which the kit's own configuration files as nominal
+       interconnect. Sign-off extracts the slow corner at maximum and the
+       fast one at minimum interconnect, so setup at slow and hold at fast
+       can read somewhat better with this file.
+   * - ``txenc_func.sdc``, ``txenc_shift.sdc``
+     - The constraints of each mode in plain SDC
+     - The mode's file from ``flow/`` read on the final database with the
+       tree propagated, the extracted parasitics and all three corners,
+       then ``write_sdc``. The library name is taken off the driver lines
+       so that either corner's Liberty serves.
+     - Port delays refer to a register clock pin inside the block
+       (``-reference_pin``), the one nearest the mean arrival at all three
+       corners, so they apply with the netlist and not with the timing
+       model. The reasons for the exceptions stay in ``flow/``.
+   * - ``txenc_slow.lib``, ``txenc_typ.lib``, ``txenc_fast.lib``
+     - Timing model, one cell ``txenc``: setup and hold at the clocked
+       inputs, clock to output, clock tree delays, pin loads and limits
+     - ``write_timing_model`` in a session of its own for each corner, with
+       only that corner's Liberty, from ``txenc_func.sdc`` without
+       ``set_driving_cell``, with the propagated tree, the extracted
+       parasitics, no clock source latency and no derate
+     - Functional mode only, so scan shift paths are not modelled. The
+       model holds no derate, because the chip's 5% derate applies to its
+       arcs as to any cell. The fast view has the cells at 1.32 V and -40 C
+       and the SRAM at -55 C, the kit's only fast SRAM view. Nominal
+       interconnect at every corner.
+   * - ``txenc_spares.csv``
+     - One row per spare cell: instance, kind, cell, centre x and y in um,
+       orientation and cluster point. Spare flops add their clock leaf net,
+       clock, scan chain and position (1 is next to ``scan_in``).
+     - ``scripts/spare_map.py`` from the final DEF, the netlist and the
+       chain ends in the log of the stitching step
+     - Chain positions are traced through the netlist and must match the
+       lengths and ends that the stitching logged, or the script fails.
+
+Corners of the timing models are those of the kit: slow 1.08 V and 125 C,
+typical 1.20 V and 25 C, fast 1.32 V and -40 C. Writing each model with only
+its own corner loaded keeps each view's clock-to-output its own, which the
+chip needs for hold. The views have no arcs at scan_en and scan_mode, which
+the functional mode holds at 0, nor at the 68 outputs of tone slots 2 and 3
+(``pc_tone[51:26]``, ``pc_tone_valid[3:2]``, ``pc_x[39:20]``,
+``pc_y[39:20]``), which are constant at the built width of two tones a
+cycle. The writer leaves out exceptions with ``-to``, which here are only
+the bounds of the APB crossing inside the block.
+
+``make views`` also reads its results back. The figures below are from one
+run on the routed layout of commit ecd4873, whose RTL and flow are unchanged
+at 73a973f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - Abstract read beside the database
+     - Size equal to the die, 504 signal pins equal to the block's ports,
+       VDD and VSS on TopMetal1 alone
+   * - Each model read by the timer
+     - 434 pins with arcs in each. All 370 clock-to-output tables are
+       ordered slow, typical, fast.
+   * - Netlist, parasitics and ``txenc_func.sdc`` with the kit's Liberty
+     - Setup at slow +0.727 ns with no negative slack, hold +0.125 ns at
+       slow and +0.056 ns at fast
+   * - The same with ``txenc_shift.sdc``
+     - Setup at slow +16.787 ns, hold +0.125 ns at slow and +0.056 ns at
+       fast
+   * - Parasitics against the flow's own
+     - Equal in nets (81,774), total capacitance (1,475.0 pF), coupling
+       (921.8 pF) and resistance. Single values differ in the last digit.
+   * - Spare map against the spare check
+     - 4,320 cells in 480 clusters (303 flops on core_clk, 177 on
+       apb_clk), the count of ``make check-spares`` on the same DEF
+
+A few arcs of the models, at the first point of each table (no input slew,
+the least load), in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``fr_valid`` setup to core_clk
+     - 0.121
+     - 0.052
+     - 0.001
+   * - ``pc_ready`` setup to core_clk
+     - 1.192
+     - 0.722
+     - 0.425
+   * - ``apb_psel`` setup to apb_clk
+     - 1.780
+     - 1.093
+     - 0.693
+   * - ``fr_valid`` hold to core_clk
+     - 0.946
+     - 0.627
+     - 0.419
+   * - core_clk to ``pc_valid``, late
+     - 2.600
+     - 1.675
+     - 1.148
+   * - core_clk to ``fr_ready[0]``, late
+     - 2.729
+     - 1.734
+     - 1.164
+   * - core_clk to ``bist_dout[0]``, late
+     - 4.033
+     - 2.572
+     - 1.703
+   * - core_clk tree, longest and shortest
+     - 1.916 and 1.487
+     - 1.238 and 0.954
+     - 0.843 and 0.639
+
+The spare map fails on a DEF whose spare holds the wrong cell
+(``tests/cases/spare_map_bad.def``, an AOI21 spare holding an OAI21) and on
+one with no spares. The model check failed on a slow view renamed as the
+fast one, and the constraint read-back failed on a copy that still called a
+sign-off procedure. These were run once by hand. Not run: a chip-level trial
+that routes around the abstract, timing of the model against the flat
+netlist, LVS of the netlist against the GDS, and sign-off on the views.
+
+
 Clocks
 ======
 
