@@ -1,0 +1,68 @@
+Hand-off views: first build
+===========================
+
+``make views`` was run on the routed layout of commit ecd4873 (the merged
+review fixes; later commits up to b92a48c change no flow input), with three
+threads, reading the final results of that build. It took about a minute.
+
+.. code-block:: text
+
+   make views THREADS=3 VIEWS_RESULTS=<final results of ecd4873>
+
+What it wrote
+-------------
+
+==========================  ======================================================
+File                        Content
+==========================  ======================================================
+txenc.gds                   copy of the flow's GDS, 208.5 MB
+txenc.lef                   4224.96 x 3175.2 um, 504 signal pins on Metal2 and
+                            Metal3, VDD and VSS on TopMetal1
+txenc.v                     83,686 instances (logic, 1,830 ties, 12 macros, 35
+                            antenna diodes), no fill or decap, no supply ports
+txenc_nom.spef              81,774 nets, 151 MB
+txenc_func.sdc, _shift.sdc  about 228 KB each, helper procedures resolved
+txenc_slow/typ/fast.lib     434 pins with arcs each, one corner a session
+txenc_spares.csv            4,320 spare cells in 480 clusters
+==========================  ======================================================
+
+Read-back
+---------
+
+The LEF's size equals the die and its pins equal the block's ports. Each
+timing model reads in the layout tool's timer, and all 370 clock-to-output
+tables get faster from slow to typical to fast. Both SDC files read back in a
+fresh session without the sign-off procedures. The SPEF has the same net
+count, total capacitance (1,475.0 pF), coupling (921.8 pF) and resistance as
+the flow's 6_final.spef. The spare count equals check_spares.py on the same
+DEF.
+
+A few arcs at the first table point, in ns:
+
+==========================  ======  ======  ======
+Arc                         slow    typ     fast
+==========================  ======  ======  ======
+fr_valid setup              0.121   0.052   0.001
+pc_ready setup              1.192   0.722   0.425
+apb_psel setup              1.780   1.093   0.693
+clock to pc_valid           2.600   1.675   1.148
+clock to bist_dout[0]       4.033   2.572   1.703
+==========================  ======  ======  ======
+
+The netlist, the SPEF and each mode's SDC, timed with the kit's Liberty, gave
+func setup WNS +0.727 ns at the slow corner (TNS 0) and hold +0.125 ns slow
+and +0.056 ns fast; shift setup +16.787 ns.
+
+Bad inputs seen to fail: spare_map.py on tests/cases/spare_map_bad.def (a
+spare AOI21 holding another cell) and on a DEF without spares; the arc order
+check on a slow model renamed as fast; the SDC read-back on a copy that still
+calls the sign-off procedure.
+
+Not run
+-------
+
+Sign-off on the views, a trial chip-level route around the abstract, timing
+of the models against the flat netlist, and LVS of the netlist against the
+GDS. The single extraction uses the platform's one rule file (nominal), so
+the views' setup at slow and hold at fast may read better than sign-off's
+corner extractions. The models cover the functional mode only.
