@@ -17,6 +17,9 @@ export CONSTRAINTS_SDC := $(SDC_FILE)
 # routing_layers.tcl and those of global routing in route_capacity.tcl.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_capacity.tcl
 
+# Repair on the routed layout, extracted as sign-off's corners see it
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
+
 # Fill cells only: decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

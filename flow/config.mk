@@ -24,6 +24,7 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 
 # Constraints: the functional mode drives every repair
 export SDC_FILE = $(FLOW_DIR)/txenc_func.sdc
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Synthesis
 # The netlist comes from the synthesis step of the project's Makefile, so the
@@ -67,6 +68,14 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/keepout_registers.tcl
 # Hold into the SRAMs needs a margin at the fast corner: 0.1 ns left 24 ps
 # at sign-off on the first routed layout, so 0.15 ns.
 export HOLD_SLACK_MARGIN = 0.15
+# Sign-off's slow corner takes the extracted capacitance 12% higher than the
+# flow's estimates, so the repairs keep a tenth of each slew and load limit
+# in hand.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+# Repairs drove 140 to 230 fF of wire with sg13g2_buf_1, where sign-off's 12%
+# more capacitance costs 0.1 to 0.15 ns a stage, so they take stronger cells.
+export DONT_USE_CELLS = sg13g2_buf_1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
