@@ -1571,6 +1571,103 @@ module txenc_tb;
              SWEEP_STEPS, reads_refused, late_max);
   endtask
 
+  // Short core resets under a waiting read
+  // A core_rst_n pulse that ends before the next core_clk edge holds the
+  // synchronized core reset low for about one core_clk cycle, which can fall
+  // between two apb_clk edges, so that only the core half of the crossing sees
+  // it. We place such a pulse 1 ns before one of the core_clk edges 2 to 8
+  // after the read request leaves the APB side, which covers the cycle in
+  // which the register file answers, and only where no apb_clk edge meets the
+  // reset. Seven core_clk cycles last four apb_clk cycles to within 4 ps, so a
+  // request sees one of four clock phases, and each phase leaves room before
+  // two of those edges. The reads start at varied phases, and each pulse takes
+  // an edge that no pulse has taken yet. The read must end with the ID or with
+  // pslverr, and the reset must have cleared TBL_ADDR.
+  localparam int SHORT_RESET_FIRST = 2;
+  localparam int SHORT_RESET_LAST = 8;
+  localparam int SHORT_RESET_TRIES = 24;
+  localparam int SHORT_RESET_LEAST = 4;
+
+  real core_rise_at = 0.0;
+  real apb_rise_at = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_at = $realtime;
+
+  always @(posedge apb_clk)
+    apb_rise_at = $realtime;
+
+  task automatic sweep_short_core_reset();
+    bit covered[SHORT_RESET_LAST + 1];
+    string edges = "";
+    int pulses = 0;
+    int reads_refused = 0;
+    for (int attempt = 0; attempt < SHORT_RESET_TRIES; attempt++) begin
+      int ticket;
+      int chosen;
+      logic [31:0] marker;
+      real request_at;
+      real first_edge;
+
+      // a marker in TBL_ADDR, then a read with the crossing open and its FIFO empty
+      repeat (attempt % 4)
+        @(negedge apb_clk);
+      marker = 32'(16'h1000 + 16'(attempt));
+      apb_write(REG_TBL_ADDR, marker);
+      apb_expect(REG_TBL_ADDR, 32'h7fff, marker, "TBL_ADDR marker");
+      ticket = apb_push(1'b0, REG_ID, 32'h0, -1);
+      while (!(apb_phase == 2 && apb_current.ticket == ticket))
+        @(negedge apb_clk);
+
+      // The request toggles at the apb_clk edge that starts the access phase.
+      // A pulse that falls 1 ns before core edge k after it keeps the
+      // synchronized reset low until core edge k + 1.
+      request_at = apb_rise_at;
+      first_edge = core_rise_at > request_at ? core_rise_at : core_rise_at + core_period;
+      chosen = 0;
+      for (int k = SHORT_RESET_FIRST; k <= SHORT_RESET_LAST && chosen == 0; k++) begin
+        real fall_at;
+        real apb_edge;
+        fall_at = first_edge + (k - 1) * core_period - 1.0;
+        apb_edge = request_at;
+        while (apb_edge < fall_at - 0.2)
+          apb_edge += APB_PERIOD;
+        if (!covered[k] && core_rise_at != request_at && apb_edge > fall_at + 1.2 + core_period)
+          chosen = k;
+      end
+      if (chosen != 0) begin
+        #(first_edge + (chosen - 1) * core_period - 1.0 - $realtime);
+        core_rst_n = 1'b0;
+        #0.5;
+        core_rst_n = 1'b1;
+        model.core_reset();
+        covered[chosen] = 1'b1;
+        edges = $sformatf("%s %0d", edges, chosen);
+        pulses++;
+      end
+
+      apb_wait_for(ticket);
+      if (apb_result_error[ticket]) begin
+        reads_refused++;
+        if (chosen == 0)
+          fail("a read with no core reset near it got pslverr");
+      end else if (apb_result_data[ticket] !== ID_VALUE) begin
+        fail($sformatf("ID read across a core reset pulse before core edge %0d after its request returned %08h without an error",
+                       chosen, apb_result_data[ticket]));
+      end
+      if (chosen != 0)
+        apb_expect(REG_TBL_ADDR, 32'h7fff, 32'h0, "TBL_ADDR after a short core reset");
+    end
+    if (pulses < SHORT_RESET_LEAST)
+      fail($sformatf("bench: only %0d short core resets found room between apb_clk edges in %0d reads",
+                     pulses, SHORT_RESET_TRIES));
+    tbl_index = '0;
+    tbl_sel = 1'b0;
+    tbl_line = 0;
+    $display("short core reset sweep: %0d pulses, before core edges%s after the read request, %0d reads refused",
+             pulses, edges, reads_refused);
+  endtask
+
   // Core reset alone in mid-traffic, during a table load
   task automatic run_core_reset();
     logic [31:0] data;
@@ -1579,6 +1676,7 @@ module txenc_tb;
     int turn_base;
     int n_after[4] = '{240, 234, 228, 222};
     sweep_core_reset();
+    sweep_short_core_reset();
     feed_mode = FEED_HONOUR;
     ready_mode = READY_RANDOM;
     ready_low_percent = 10;
