@@ -53,6 +53,13 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `mutants`_               56060a9      mutant check         --        --         --        --        --          --   --
 `signoff_first`_         daca7b2      sign-off (whole)     +0.815    0.00       +0.028    --        7.329       0    67,974 (61,684)
 `ilv_rates`_             uncommitted  placement            0.00      0.00       -0.52     0.094     7.250       --   64,672 (58,639)
+`review_cases`_          5f2c4af      bench and checks     --        --         --        --        --          --   64,531 (58,542)
+`views_first`_           ecd4873      hand-off views       +0.727    0.00       +0.056    --        --          --   64,531 (58,542)
+`signoff_review`_ 1      cd898c8      sign-off (whole)     -0.254    -0.25      +0.071    922       7.283       0    64,531 (58,542)
+`signoff_review`_ 2      uncommitted  slack, electrical    -0.229    -0.41      +0.096    not kept  not kept    0    64,531 (58,542)
+`signoff_review`_ 3      uncommitted  slack, electrical    +0.159    0.00       +0.137    2,516     7.319       0    64,531 (58,542)
+`mutants`_ 2             cd898c8      mutant check         --        --         --        --        --          --   --
+`mutants`_ 3             e9f5b59      mutant check         --        --         --        --        --          --   --
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -75,3 +82,6 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _mutants: mutants.rst
 .. _signoff_first: signoff_first.rst
 .. _ilv_rates: ilv_rates.rst
+.. _review_cases: review_cases.rst
+.. _views_first: views_first.rst
+.. _signoff_review: signoff_review.rst

@@ -11,8 +11,8 @@ Run         Score (all / control)                     Survivors
 a59c130     25 of 30 / 19 of 20 (failed the 85% bar)  11, 14, 28, 29, 31, 102
 f8c618a     26 of 30 / 19 of 20                       12, 28, 29, 101
 56060a9     28 of 30 / 19 of 20                       28, 29, 101
-COMMIT      27 of 30 / 19 of 20 (earlier bench)       10, 28, 29, 102
-COMMIT      27 of 30 / 20 of 20                       10, 28, 29
+cd898c8     27 of 30 / 19 of 20                       10, 28, 29, 102
+e9f5b59     27 of 30 / 20 of 20                       10, 28, 29
 ==========  ========================================  ======================================
 
 The draw follows each expression's text, so the numbers move with edits
@@ -43,8 +43,8 @@ Earlier runs
   data of the APB crossing, which the crossing reset holds whenever the core
   reset is asserted, so an extra acknowledge lands on registers in reset.
 
-Run COMMIT
-----------
+Runs cd898c8 and e9f5b59
+------------------------
 
 The interleaver now reads a linear ring with a skewed bank order, and the APB
 crossing no longer takes the other domain's reset, so the earlier answers
