@@ -1445,16 +1445,35 @@ region's adjustment on top of the layer's, and Metal2 lost 30,000 tracks (run
 5 of runs/grt_channels.rst). The clock trunk is routed with its double-width
 rule on Metal4 and Metal5, with short Metal2 and Metal3 pieces at the pins.
 
-Global routing of the layout in runs/route_first.rst still left 3,234 tracks
-of overflow, with 0.2% of the die above what detailed routing can fill, at
-the west end of the APB strip. Our rule is to start detailed routing only
-when global routing has no overflow. We started it on this layout as a trial
+Global routing still leaves overflow at the west end of the APB strip: 3,234
+tracks on the layout of runs/route_first.rst and 2,516 on the current one
+(runs/signoff_review.rst). Our rule is to start detailed routing only when
+global routing has no overflow. We started it on the first layout as a trial
 of that spot, to be stopped if its violations stopped falling. They fell at
-every pass, from 5,829 after the first to none after the sixth. Four antenna
-violations after global routing were repaired with diodes and routed again,
-and the antenna check then found none.
+every pass to none, and every layout since has routed clean, so the overflow
+stands as a known weakness.
 
-.. list-table:: Routed layout, runs/route_first.rst
+Parasitics and the repair on the routed layout
+----------------------------------------------
+
+Sign-off extracts with the via resistances of the technology LEF (20 ohms
+for Via1 to Via4) and times the slow corner with 12% more capacitance than
+the rule file gives. The platform's estimate script sets the vias to 2 ohms,
+and the flow's extraction took that value, so a long net read much faster in
+the flow than at sign-off: the BIST read mux had +0.727 ns in the flow and
+-0.254 ns at sign-off (runs/signoff_review.rst). ``flow/parasitics.tcl``
+therefore puts the LEF's via values back for every stage. The repairs keep a
+tenth of every slew and load limit in hand and do not use sg13g2_buf_1,
+whose delay into a long wire moves most with the load.
+
+After detailed routing, ``flow/routed_repair.tcl`` repairs on extracted
+parasitics, routes the changed nets and extracts again, keeping a round only
+if it gains. It aims for 0.8 ns of setup slack, which covers the remaining
+difference to sign-off's corner (up to 0.98 ns on the first layout), 0.1 ns
+of hold and 90% of the slew and load limits. On the current layout it added
+about 600 repeaters in two rounds.
+
+.. list-table:: Routed layout, runs/signoff_review.rst, try 3
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1462,26 +1481,19 @@ and the antenna check then found none.
      - Global route
      - Final
    * - Overflow, router violations
-     - 3,234 tracks
-     - 0
-   * - Antenna violations
-     - 4
+     - 2,516 tracks
      - 0
    * - Signal wire length, Metal2 to Metal5
      - not reported
-     - 9.16 m
-   * - Setup WNS, slow corner, flow's estimate and extraction
-     - +0.78 ns
-     - +0.82 ns
-   * - Hold violations after repair
-     - 0
-     - 0
+     - 9.09 m
+   * - Setup WNS, slow corner, sign-off
+     - --
+     - +0.159 ns
+   * - Hold WNS, sign-off
+     - --
+     - +0.137 ns
 
-Detailed routing took 1 min 28 s on 8 threads, and the flow from synthesis
-to GDS about 6 minutes. These are the router's own figures. Sign-off's
-routing, antenna, DRC and LVS checks have not been run on this layout, and
-the overflow at the APB strip stays in global routing until the RTL change
-under Streets is made.
+The flow from synthesis to GDS takes about 8 minutes on 8 threads.
 
 
 Timing budgets
