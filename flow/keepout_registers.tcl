@@ -2,7 +2,10 @@
 # The global placer may leave a register over a macro of S1's north row in
 # the east half. Legalization then lifts it to the nearest free row, which can
 # be the first row of the keep-out, where no core_clk register may sit. Such a
-# register is moved to the south side of that macro row first, onto S1.
+# register is moved to the south side of that macro row first, onto S1. A
+# register left over the east half of an interleaver bank is lifted out east,
+# into the keep-out, for the same reason, so it goes to the channel south of
+# the banks' east edge, between S1's columns.
 
 source [file join [file dirname [info script]] clock_root.tcl]
 
@@ -14,6 +17,14 @@ set halo [expr {round(10.0 * $dbu)}]
 # Street bounds and the north row of S1 from the placed macros
 source [file join [file dirname [info script]] streets.tcl]
 lassign [street_bounds $block] interleaver_east tables_top
+
+# East halves of the interleaver banks, as {x0 y0 x1 y1}
+set bank_halves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *u_bank* [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend bank_halves [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box xMax] [$box yMax]]
+}
 
 # Macros of S1's north row in the east half, as {x0 x1 y0}
 set north_row {}
@@ -31,7 +42,19 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x <= $interleaver_east} continue
+  set x_new [$box xMin]
+  set over_bank 0
+  foreach half $bank_halves {
+    lassign $half x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set over_bank 1
+    }
+  }
+  if {$over_bank} {
+    set x_new [expr {$interleaver_east + $halo}]
+  } elseif {$x <= $interleaver_east} {
+    continue
+  }
 
   # Over a macro the register goes below it, elsewhere below the keep-out
   set target ""
@@ -45,7 +68,7 @@ foreach inst [$block getInsts] {
     set target [expr {$tables_top - 2 * $row_height}]
   }
   if {$target eq "" || [clock_root [$inst findITerm CLK]] ne "core_clk"} continue
-  $inst setLocation [$box xMin] $target
+  $inst setLocation $x_new $target
   incr moved
 }
 puts "keep-out: $moved core_clk registers moved south of S1's north row"
