@@ -1191,6 +1191,15 @@ north-east (run 7 of runs/place_northeast.rst). Being soft, the keep-out
 still takes repair buffers and a few gates on the wires that cross it, and
 the spare cells do not reach these (see Rev B provisions).
 
+Legalization can still put a register there: it lifts a register that global
+placement left over a macro to the nearest free row. ``flow/keepout_registers.tcl``
+therefore moves, before legalization, every core_clk register over S1's north
+row in the east half to the south of that row, and every one over the east
+half of an interleaver bank to the channel below the banks' east edge, since
+the halo below the banks leaves no row there. The second rule came in when a
+placement put two registers over bank 1 and legalization moved them into the
+keep-out (runs/signoff_final.rst).
+
 Pins
 ----
 
