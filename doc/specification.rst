@@ -1189,7 +1189,7 @@ buffer be moved 2 mm (WNS -6.00 ns). The soft keep-out with the exclusive
 strip met the period with ideal clocks, with no core_clk register in the
 north-east (run 7 of runs/place_northeast.rst). Being soft, the keep-out
 still takes repair buffers and a few gates on the wires that cross it, and
-the spare cells do not reach these (see Rev B provisions).
+spare clusters cover it like the rest of the core (see Rev B provisions).
 
 Legalization can still put a register there: it lifts a register that global
 placement left over a macro to the nearest free row. ``flow/keepout_registers.tcl``
