@@ -66,3 +66,14 @@ of the models against the flat netlist, and LVS of the netlist against the
 GDS. The single extraction uses the platform's one rule file (nominal), so
 the views' setup at slow and hold at fast may read better than sign-off's
 corner extractions. The models cover the functional mode only.
+
+Second build: the final layout
+------------------------------
+
+``make views`` was run again, with three threads, on the layout that
+runs/signoff_final.rst records (flow inputs of commit 18660c1). Every
+read-back passed again. The netlist, SPEF and SDC timed with the kit's
+Liberty gave func setup WNS +0.807 ns at the slow corner (TNS 0) and hold
++0.315 ns slow and +0.109 ns fast; shift setup +16.075 ns. The spare map
+holds 4,320 cells in 480 clusters, nine kinds of 480 each. The GDS is
+211.2 MB and the SPEF 166.6 MB.
