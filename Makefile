@@ -25,7 +25,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/txenc_func.sdc flow/parasitics.tcl flow
   flow/pdn.tcl flow/export.tcl flow/status_hooks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/streets.tcl flow/scan_stitch.tcl flow/spares.tcl flow/keepout_registers.tcl flow/clock_root.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/config.mk flow/back_end.mk flow/txenc_func.sdc flow/clock_trunk.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/routing_layers.tcl flow/route_capacity.tcl flow/routed_repair.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/routing_layers.tcl flow/route_capacity.tcl tools/routed_repair.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
