@@ -270,11 +270,13 @@ runs of the same testbench. With these fixes every run of the current bench
 list passes, and the workload again gives symbol_cycles 16,387 and
 strobe_latency 8.
 
-Findings 8 and 9 are covered by the routed layout of commit cafec4b
-(runs/route_first.rst). That layout is not signed off. Sign-off's slack,
-electrical and clocks checks passed on it, and its other checks have not been
-run. Each row is updated with its result when its run passes, and a run that
-fails is kept in the table with its failure until it is fixed.
+Findings 8 and 9 were first covered by the routed layout of commit cafec4b
+(runs/route_first.rst). The current layout, with findings 10 to 14 in its
+RTL, has had ``make signoff`` run whole on it (runs/signoff_final.rst); its
+one open item, the spare-cell share, is listed in signoff/pending, so it is
+not signed off. Each row is updated with its result when its run passes, and
+a run that fails is kept in the table with its failure until it is fixed.
+
 
 Changes since the review
 ========================

@@ -9,12 +9,11 @@ place, connect, time and test a copy. The function, the floorplan and the
 clocking are in the specification, and every port and register is in the
 interface description.
 
-The block is not signed off. Commit cafec4b has been taken through the flow
-to a routed database and a GDS (runs/route_first.rst), and sign-off's slack,
-electrical and clocks checks passed on that layout. Its other checks (DRC,
-LVS, IR drop, routing and antennas among them) have not been run. The flow
-does not yet write the LEF abstract, the Liberty timing models or the SPEF
-for hand-off. The sections below say for each item whether it is built.
+The block is not signed off. The RTL with the review fixes has been taken
+through the flow of commit 18660c1 to a routed database and a GDS, and
+``make signoff`` has been run on it (runs/signoff_final.rst). ``make views``
+writes the hand-off files from that layout (runs/views_first.rst). The open
+items are listed in ``signoff/pending`` and at the end of these notes.
 
 
 Views
@@ -29,42 +28,24 @@ Views
      - State
    * - RTL
      - ``rtl/``, in the order of ``design.json``
-     - Available. The testbench passes all twelve runs at commit cafec4b
-       (runs/place_resetdist.rst).
+     - Available. The testbench passes all twelve runs.
    * - Constraints, by mode
-     - ``flow/txenc_func.sdc``, ``flow/txenc_shift.sdc``
+     - ``flow/txenc_func.sdc``, ``flow/txenc_shift.sdc``, and plain SDC
+       from ``make views``
      - Available
    * - Synthesized netlist
      - ``make synth``
-     - Built from commit cafec4b, 67,974 cells (runs/route_first.rst)
-   * - Placed netlist and DEF
-     - ``make place``
-     - Built from commit cafec4b (runs/place_resetdist.rst)
+     - 64,531 cells (58,542 logic cells)
    * - Routed database, netlist, DEF and GDS
      - ``make gds``
-     - Built from commit cafec4b (runs/route_first.rst). Not signed off.
-   * - LEF abstract
-     - From the routed layout
-     - Not written. The Makefile has no target for it yet.
-   * - Liberty timing models, slow and fast
-     - From the routed layout, one corner a file
-     - Not written. The Makefile has no target for them yet.
-   * - SPEF
-     - From the routed layout
-     - Not written for hand-off. The flow extracts parasitics for its own
-       final report only.
-   * - Spare-cell map
-     - From the spare clusters of the routed layout
-     - Not written. The spares can be found by name in the routed DEF
-       (see Rev B provisions).
+     - Built with the flow of commit 18660c1. Not signed off.
+   * - LEF abstract, Liberty timing models (slow, typical, fast), SPEF,
+       plain SDC, netlist and spare-cell map
+     - ``make views``, from the routed layout
+     - Written from the layout of commit 18660c1 (see Hand-off views)
    * - Rev B views
      - From the Rev A database, by metal-only change
      - Not started
-
-Until the abstract exists, the chip can plan with the die size, the pin sides
-below and the rule that the block uses Metal1 to TopMetal1 and leaves
-TopMetal2 free. Signals are routed on Metal2 to Metal5, and TopMetal1 carries
-only the grid.
 
 
 Hand-off views
@@ -153,9 +134,10 @@ the functional mode holds at 0, nor at the 68 outputs of tone slots 2 and 3
 cycle. The writer leaves out exceptions with ``-to``, which here are only
 the bounds of the APB crossing inside the block.
 
-``make views`` also reads its results back. The figures below are from one
-run on the routed layout of commit ecd4873, whose RTL and flow are unchanged
-at 73a973f.
+``make views`` also reads its results back. The figures below are from the
+run on the final layout (the flow of commit 18660c1, runs/views_first.rst),
+except the comparison of parasitics, which was made on the first layout of
+the review fixes (commit ecd4873).
 
 .. list-table::
    :header-rows: 1
@@ -170,17 +152,17 @@ at 73a973f.
      - 434 pins with arcs in each. All 370 clock-to-output tables are
        ordered slow, typical, fast.
    * - Netlist, parasitics and ``txenc_func.sdc`` with the kit's Liberty
-     - Setup at slow +0.727 ns with no negative slack, hold +0.125 ns at
-       slow and +0.056 ns at fast
+     - Setup at slow +0.807 ns with no negative slack, hold +0.315 ns at
+       slow and +0.109 ns at fast
    * - The same with ``txenc_shift.sdc``
-     - Setup at slow +16.787 ns, hold +0.125 ns at slow and +0.056 ns at
+     - Setup at slow +16.075 ns, hold +0.315 ns at slow and +0.109 ns at
        fast
-   * - Parasitics against the flow's own
+   * - Parasitics against the flow's own, first layout
      - Equal in nets (81,774), total capacitance (1,475.0 pF), coupling
        (921.8 pF) and resistance. Single values differ in the last digit.
    * - Spare map against the spare check
-     - 4,320 cells in 480 clusters (303 flops on core_clk, 177 on
-       apb_clk), the count of ``make check-spares`` on the same DEF
+     - 4,320 cells in 480 clusters, nine kinds of 480 each, the count of
+       ``make check-spares`` on the same DEF
 
 A few arcs of the models, at the first point of each table (no input slew,
 the least load), in ns:
@@ -194,37 +176,37 @@ the least load), in ns:
      - Typical
      - Fast
    * - ``fr_valid`` setup to core_clk
-     - 0.121
-     - 0.052
-     - 0.001
+     - 0.206
+     - 0.082
+     - 0.000
    * - ``pc_ready`` setup to core_clk
-     - 1.192
-     - 0.722
-     - 0.425
+     - 0.902
+     - 0.480
+     - 0.248
    * - ``apb_psel`` setup to apb_clk
-     - 1.780
-     - 1.093
-     - 0.693
+     - 2.354
+     - 1.454
+     - 0.949
    * - ``fr_valid`` hold to core_clk
-     - 0.946
-     - 0.627
-     - 0.419
+     - 0.961
+     - 0.667
+     - 0.490
    * - core_clk to ``pc_valid``, late
-     - 2.600
-     - 1.675
-     - 1.148
+     - 2.552
+     - 1.712
+     - 1.234
    * - core_clk to ``fr_ready[0]``, late
-     - 2.729
-     - 1.734
-     - 1.164
-   * - core_clk to ``bist_dout[0]``, late
-     - 4.033
-     - 2.572
+     - 2.642
      - 1.703
+     - 1.170
+   * - core_clk to ``bist_dout[0]``, late
+     - 3.440
+     - 2.251
+     - 1.565
    * - core_clk tree, longest and shortest
-     - 1.916 and 1.487
-     - 1.238 and 0.954
-     - 0.843 and 0.639
+     - 1.913 and 1.487
+     - 1.305 and 1.015
+     - 0.964 and 0.731
 
 The spare map fails on a DEF whose spare holds the wrong cell
 (``tests/cases/spare_map_bad.def``, an AOI21 spare holding an OAI21) and on
@@ -277,18 +259,18 @@ the tree builder below its ten taps (see Clock tree in the specification).
      - Skew
      - Run
    * - Sign-off's clocks check, register clock pins
-     - 1.93 ns, mean
-     - 0.33 ns
-     - runs/route_first.rst
+     - 1.90 ns, mean
+     - 0.29 ns
+     - runs/signoff_final.rst
    * - ``scripts/clock_report.tcl``, register and SRAM clock pins
-     - 1.53 ns, latest
-     - 0.46 ns
-     - runs/route_first.rst
+     - 1.47 ns, latest
+     - 0.53 ns
+     - runs/signoff_final.rst
 
-The two use different extractions, and sign-off's is the binding one. By it
-the latest register arrival is at most 2.26 ns. The chip should take the
-block's latency from its timing model once that exists, and until then from
-sign-off's 1.93 ns mean, not from the plan's estimate of 2.4 ns.
+The two use different extractions, and sign-off's is the binding one. The
+chip should take the block's latency from its timing models (1.91 ns longest
+and 1.49 ns shortest at the slow corner, Hand-off views), not from the plan's
+estimate of 2.4 ns.
 
 
 Ports, budgets and constraints
@@ -434,8 +416,9 @@ The plan had Metal5 straps over the whole core, which could not be built in
 the cell area (the specification gives the reason). The block's limit on
 static drop is 3% of the supply on each rail, from its TopMetal1 pins. The
 chip's own drop to those pins adds to it, so the chip must keep its share
-separately. The block's drop has not been measured. The routed layout exists,
-but sign-off's IR check has not been run on it (runs/route_first.rst).
+separately. Sign-off's static analysis of the final layout, with the supply
+fed at the TopMetal1 points of its configuration, gave 0.086% on VDD and
+0.072% on VSS (runs/signoff_final.rst).
 
 
 Scan
@@ -460,12 +443,11 @@ location after a first placement.
      - apb_clk
      - The apb_clk flops of the APB strip
 
-No chain changes clock, so there are no lockup latches. On the placed
-width-4 netlist the chains had 1,105, 1,114, 1,096, 1,106, 1,104, 1,105,
-1,105, 1,099 and 370 flops, 9,204 in all, and every chain shifted a marked
-pattern through clean in simulation (runs/scan_sim_bad.rst). The lengths will
-change with the current RTL and the spare flops. The chains after the clock
-tree and routing have not been simulated, and shift hold is left to timing.
+No chain changes clock, so there are no lockup latches. On the final netlist
+the chains hold 1,350, 1,357, 1,343, 1,350, 1,353, 1,347, 1,350, 1,348 and
+550 flops, 11,348 in all with the spare flops, and every chain shifted a
+marked pattern through clean in simulation (runs/signoff_final.rst). Shift
+hold is met at sign-off in the shift mode.
 
 The test controller must:
 
@@ -574,8 +556,8 @@ XOR2, MUX2, AOI21 and the two tie cells, on a staggered lattice of 142 by
 clock leaves and in the scan chains. Each cell is named spare_X_Y_KIND after
 its cluster's lattice point in whole microns.
 
-The routed layout has 480 clusters, 67,060 um2 or 4.64% of the cell area
-(runs/spares_reach.rst). Every cell lies within 100 um of a spare of each
+The routed layout has 480 clusters, 67,060 um2 or 4.70% of the cell area
+(runs/signoff_final.rst). Every cell lies within 100 um of a spare of each
 kind, the north-east keep-out included, where the spare flops are on apb_clk
 and in chain 8. The share is an open miss against about 2%, because the
 logic is spread over most of the core and the 100 um reach sets the number
@@ -585,13 +567,9 @@ of clusters; the specification gives the figures. Change 2 still waits for the s
 Not yet built
 =============
 
-* The LEF abstract, the Liberty timing models, the SPEF and the spare-cell
-  map as hand-off files. The Makefile writes none of them yet.
-* Sign-off's checks on the routed layout other than slack, electrical and
-  clocks: DRC, LVS, static IR drop, the grid, routing, antennas and power
-  among them.
-* A fix for the two spare-cell misses and for the global-route overflow at
-  the west end of the APB strip, which detailed routing cleared on this
-  layout but which the flow's rule does not allow.
-* No run record covers a scan shift simulation of the routed netlist.
+* A fix for the spare-cell area share (4.70% against about 2%) and for the
+  global-route overflow at the west end of the APB strip, which detailed
+  routing clears but which the flow's rule does not allow.
+* Sign-off of the hand-off views themselves, and a chip-level trial route
+  around the abstract.
 * Rev B and its proofs.

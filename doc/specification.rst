@@ -1541,11 +1541,12 @@ within 5% of the period before the RTL is frozen.
 
 The placement of commit cafec4b met the period at the slow corner with ideal
 clocks, with no failing endpoint, and its tightest core_clk path was an SRAM
-read at +0.26 ns (runs/place_resetdist.rst). The routed layout of that commit
-met every setup and hold check in sign-off's timing, with its own extraction
-and one corner a session (runs/route_first.rst). These are its worst slacks:
+read at +0.26 ns (runs/place_resetdist.rst). The routed layout of the
+current flow (commit 18660c1, with the repair on the routed layout) meets
+every setup and hold check in sign-off's timing, with its own extraction and
+one corner a session (runs/signoff_final.rst). These are its worst slacks:
 
-.. list-table:: Worst slack by sign-off, routed layout, runs/route_first.rst
+.. list-table:: Worst slack by sign-off, routed layout, runs/signoff_final.rst
    :header-rows: 1
 
    * - Mode
@@ -1553,27 +1554,25 @@ and one corner a session (runs/route_first.rst). These are its worst slacks:
      - Typical
      - Fast, 1.32 V
    * - func setup
-     - +0.777 ns
-     - +3.377 ns
-     - +4.132 ns
+     - +0.699 ns
+     - +3.075 ns
+     - +3.963 ns
    * - func hold
-     - +0.205 ns
-     - +0.101 ns
-     - +0.024 ns
+     - +0.445 ns
+     - +0.262 ns
+     - +0.153 ns
    * - shift setup
-     - +17.195 ns
-     - +18.146 ns
-     - +18.639 ns
+     - +15.802 ns
+     - +17.361 ns
+     - +18.249 ns
    * - shift hold
-     - +0.205 ns
-     - +0.101 ns
-     - +0.024 ns
+     - +0.445 ns
+     - +0.262 ns
+     - +0.153 ns
 
-Fast-corner hold is met by 24 ps only, although the flow repaired hold to a
-margin of 0.1 ns; the margin is now 0.15 ns (runs/spares_reach.rst, run 3). The flow's estimate and sign-off's extraction differ by
-about that much on the short paths into the SRAM inputs. The slack and
-electrical checks were the only timing checks run, so the layout is not
-signed off.
+The first layout of the review fixes missed one setup path by 0.254 ns and
+four slew and load limits at sign-off while the flow showed +0.727 ns; the
+causes and the repair are under Routing (runs/signoff_review.rst).
 
 
 Rev B provisions

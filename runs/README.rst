@@ -60,6 +60,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `signoff_review`_ 3      uncommitted  slack, electrical    +0.159    0.00       +0.137    2,516     7.319       0    64,531 (58,542)
 `mutants`_ 2             cd898c8      mutant check         --        --         --        --        --          --   --
 `mutants`_ 3             e9f5b59      mutant check         --        --         --        --        --          --   --
+`signoff_final`_         18660c1      sign-off (whole)     +0.699    0.00       +0.153    1,879     7.326       0    64,531 (58,542)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -85,3 +86,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _review_cases: review_cases.rst
 .. _views_first: views_first.rst
 .. _signoff_review: signoff_review.rst
+.. _signoff_final: signoff_final.rst
