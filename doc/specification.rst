@@ -1455,8 +1455,8 @@ region's adjustment on top of the layer's, and Metal2 lost 30,000 tracks (run
 rule on Metal4 and Metal5, with short Metal2 and Metal3 pieces at the pins.
 
 Global routing still leaves overflow at the west end of the APB strip: 3,234
-tracks on the layout of runs/route_first.rst and 2,516 on the current one
-(runs/signoff_review.rst). Our rule is to start detailed routing only when
+tracks on the layout of runs/route_first.rst and 1,879 on the current one
+(runs/signoff_final.rst). Our rule is to start detailed routing only when
 global routing has no overflow. We started it on the first layout as a trial
 of that spot, to be stopped if its violations stopped falling. They fell at
 every pass to none, and every layout since has routed clean, so the overflow
@@ -1475,14 +1475,14 @@ therefore puts the LEF's via values back for every stage. The repairs keep a
 tenth of every slew and load limit in hand and do not use sg13g2_buf_1,
 whose delay into a long wire moves most with the load.
 
-After detailed routing, ``flow/routed_repair.tcl`` repairs on extracted
+After detailed routing, a repair step (settings in ``flow/back_end.mk``) repairs on extracted
 parasitics, routes the changed nets and extracts again, keeping a round only
 if it gains. It aims for 0.8 ns of setup slack, which covers the remaining
 difference to sign-off's corner (up to 0.98 ns on the first layout), 0.1 ns
 of hold and 90% of the slew and load limits. On the current layout it added
-about 600 repeaters in two rounds.
+656 repeaters in two rounds, and sign-off's slack and electrical checks pass.
 
-.. list-table:: Routed layout, runs/signoff_review.rst, try 3
+.. list-table:: Routed layout, runs/signoff_final.rst
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1490,17 +1490,17 @@ about 600 repeaters in two rounds.
      - Global route
      - Final
    * - Overflow, router violations
-     - 2,516 tracks
+     - 1,879 tracks
      - 0
    * - Signal wire length, Metal2 to Metal5
      - not reported
-     - 9.09 m
+     - 9.07 m
    * - Setup WNS, slow corner, sign-off
      - --
-     - +0.159 ns
-   * - Hold WNS, sign-off
+     - +0.699 ns
+   * - Hold WNS, fast corner, sign-off
      - --
-     - +0.137 ns
+     - +0.153 ns
 
 The flow from synthesis to GDS takes about 8 minutes on 8 threads.
 

@@ -69,9 +69,9 @@ Layout
 
 Global routing left 1,879 tracks of overflow at the west end of the APB
 strip, and detailed routing ended with no violation. The routed repair
-started from 0.64 ns of setup slack in its own extraction and kept two rounds,
-ending at 0.807 ns, hold 0.135 ns and 4 pins at or over the session's 90%
-limits. The keep-out hook moved 3 registers.
+started from 0.803 ns of setup slack in its own extraction, hold 0.033 ns
+and 774 pins at or over the session's 90% limits, added 656 repeaters in two
+kept rounds, and ended at 0.807 ns, 0.135 ns and 4 pins. The keep-out hook moved 3 registers.
 
 What was not run or stays open
 ------------------------------

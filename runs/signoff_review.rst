@@ -62,8 +62,9 @@ were then committed as 5e28239.
 ==========  ======================================  ==================================
 Try         Routed repair                           Sign-off slack and electrical
 ==========  ======================================  ==================================
-1           extraction with 12% more capacitance    stopped in the flow: the repair
-            (``-roughly 0.12``), margin 0.25 ns     refuses that extraction (RCX-0612)
+1           extraction with 12% more capacitance,   stopped in the flow: the repair
+            margin 0.25 ns                          refuses that extraction
+                                                    (tools/logs/routed_repair.txt)
 2           nominal extraction, setup margin        3 setup endpoints miss, worst
             0.6 ns, slew and load limits at 90%     -0.229 ns (BIST write data to a
                                                     table macro, through buf_1
