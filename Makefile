@@ -245,6 +245,8 @@ TYP_LIBS := $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_
 FAST_LIBS := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 VIEWS_RUN = VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) \
+  VIEWS_SPEF_slow=$(VIEWS_SPEF_DIR)/slow_1p08V_125C.spef VIEWS_SPEF_typ=$(VIEWS_SPEF_DIR)/typ_1p20V_25C.spef \
+  VIEWS_SPEF_fast=$(VIEWS_SPEF_DIR)/fast_1p32V_m40C.spef \
   VIEWS_LIBS_slow="$(SLOW_LIBS)" VIEWS_LIBS_typ="$(TYP_LIBS)" VIEWS_LIBS_fast="$(FAST_LIBS)" \
   VIEWS_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" \
   VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
@@ -255,6 +257,11 @@ VIEWS_RUN = VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) \
 views-one: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_OUT)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/txenc.gds
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  test $(VIEWS_SPEF_DIR)/$$corner.spef -nt $(VIEWS_RESULTS)/6_final.odb \
+	    || { echo "views: no parasitics of the final layout at $(VIEWS_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	  cp $(VIEWS_SPEF_DIR)/$$corner.spef $(VIEWS_OUT)/txenc_$$corner.spef; \
+	done
 	VIEWS_STEP=layout $(VIEWS_RUN) > $(VIEWS_OUT)/layout.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/layout.log; exit 1; }
 	for mode in func shift; do \
 	  VIEWS_STEP=sdc VIEWS_MODE=$$mode $(VIEWS_RUN) > $(VIEWS_OUT)/sdc_$$mode.log 2>&1 \
@@ -273,11 +280,6 @@ views-one: $(VIEWS_RESULTS)/6_final.gds
 	done
 	python3 scripts/spare_map.py --def $(VIEWS_RESULTS)/6_final.def --lef $(CELL_LEFS) \
 	  --netlist $(VIEWS_OUT)/txenc.v --stitch-log $(VIEWS_STITCH_LOG) --out $(VIEWS_OUT)/txenc_spares.csv
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  test $(VIEWS_SPEF_DIR)/$$corner.spef -nt $(VIEWS_RESULTS)/6_final.odb \
-	    || { echo "views: no parasitics of the final layout at $(VIEWS_SPEF_DIR)/$$corner.spef"; exit 1; }; \
-	  cp $(VIEWS_SPEF_DIR)/$$corner.spef $(VIEWS_OUT)/txenc_$$corner.spef; \
-	done
 
 check-tools:
 	@for tool in $(TOOLS) signoff python3 sha256sum; do \

@@ -142,8 +142,8 @@ per step, and the spare map comes from ``scripts/spare_map.py``.
      - Parasitics of every signal net at nominal interconnect, couplings
        kept
      - ``extract_parasitics`` with the platform's rule file
-     - Serves the timing models and the read-back. Timing at a corner should
-       use sign-off's extraction of that corner (see below).
+     - Serves the read-back of the netlist and constraints. Timing at a
+       corner should use sign-off's extraction of that corner (see below).
    * - ``txenc_func.sdc``, ``txenc_shift.sdc``
      - The constraints of each mode in plain SDC
      - The mode's file from ``flow/`` read on the final database with the
@@ -159,8 +159,8 @@ per step, and the spare map comes from ``scripts/spare_map.py``.
        inputs, clock to output, clock tree delays, pin loads and limits
      - ``write_timing_model`` in a session of its own for each corner, with
        only that corner's Liberty, from ``txenc_func.sdc`` without
-       ``set_driving_cell``, with the propagated tree, the nominal
-       parasitics, no clock source latency and no derate
+       ``set_driving_cell``, with the propagated tree, sign-off's
+       parasitics of that corner, no clock source latency and no derate
      - Functional mode only, so scan shift paths are not modelled. The chip
        applies its own 5% derate to the arcs as to any cell.
    * - ``txenc_spares.csv``
@@ -201,8 +201,7 @@ with ``-to``, which here are only the bounds of the APB crossing inside the
 block.
 
 The platform has a single extraction rule file, which the kit's own
-configuration files as nominal interconnect, so the views carry one SPEF for
-all corners. Sign-off extracts each corner itself, at maximum interconnect
+configuration files as nominal interconnect. Sign-off extracts each corner itself, at maximum interconnect
 for the slow corner and minimum for the fast one, with the via resistances
 of the technology LEF. It writes ``slow_1p08V_125C.spef``,
 ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef`` into ``parasitics/`` of
@@ -212,9 +211,10 @@ sign-off figures rest on, and a flat timing run of the chip should read the
 corner's file with ``txenc.v``. ``make views`` copies them into each
 revision's folder as ``txenc_slow_1p08V_125C.spef``,
 ``txenc_typ_1p20V_25C.spef`` and ``txenc_fast_1p32V_m40C.spef``, and fails
-if they are older than the final layout. No run has read them with
-``txenc.v`` outside sign-off. Setup at slow and hold
-at fast can read somewhat better with ``txenc_nom.spef`` than with them.
+if they are older than the final layout. Each timing model is written from
+its corner's file. No run has read them with ``txenc.v`` outside sign-off
+and the model writer. Setup at slow and hold at fast can read somewhat
+better with ``txenc_nom.spef`` than with them.
 
 Read-back
 ---------

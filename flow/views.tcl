@@ -186,14 +186,14 @@ switch $step {
   }
 
   model {
-    # One corner alone, so that each view keeps its own clock-to-output. The
-    # constraints are the resolved functional ones without the port drivers,
+    # One corner alone, so that each view keeps its own clock-to-output, and
+    # with sign-off's extraction of that corner. The constraints are the resolved functional ones without the port drivers,
     # which would count into every arc, with the tree propagated, no source
     # latency and no derate, because the chip derates the model's arcs itself.
     set corner $::env(VIEWS_CORNER)
     read_corners $corner
     read_db $results/6_final.odb
-    read_spef $out/txenc_nom.spef
+    read_spef $::env(VIEWS_SPEF_$corner)
     file mkdir $out/work
     sdc_without $out/txenc_func.sdc $out/work/model_$corner.sdc set_driving_cell
     read_sdc $out/work/model_$corner.sdc
