@@ -263,6 +263,8 @@ views-one: $(VIEWS_RESULTS)/6_final.gds
 	  cp $(VIEWS_SPEF_DIR)/$$corner.spef $(VIEWS_OUT)/txenc_$$corner.spef; \
 	done
 	VIEWS_STEP=layout $(VIEWS_RUN) > $(VIEWS_OUT)/layout.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/layout.log; exit 1; }
+	VIEWS_STEP=abstract $(VIEWS_RUN) > $(VIEWS_OUT)/abstract.log 2>&1 || { grep '^views' $(VIEWS_OUT)/abstract.log; exit 1; }
+	grep '^views: ' $(VIEWS_OUT)/abstract.log
 	for mode in func shift; do \
 	  VIEWS_STEP=sdc VIEWS_MODE=$$mode $(VIEWS_RUN) > $(VIEWS_OUT)/sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_OUT)/sdc_$$mode.log; exit 1; }; \
@@ -280,6 +282,26 @@ views-one: $(VIEWS_RESULTS)/6_final.gds
 	done
 	python3 scripts/spare_map.py --def $(VIEWS_RESULTS)/6_final.def --lef $(CELL_LEFS) \
 	  --netlist $(VIEWS_OUT)/txenc.v --stitch-log $(VIEWS_STITCH_LOG) --out $(VIEWS_OUT)/txenc_spares.csv
+
+# The abstract read-back on bad abstracts made from Rev A's: each must fail
+# with its own message
+ABSTRACT_CASES := $(BUILD)/abstract_cases
+.PHONY: views-abstract-cases
+views-abstract-cases: VIEWS_OUT = $(BUILD)/views/reva
+views-abstract-cases: $(BUILD)/views/reva/txenc.lef
+	mkdir -p $(ABSTRACT_CASES)
+	python3 tests/cases/abstract_mutate.py $< $(ABSTRACT_CASES)
+	@for case in size:'size differs from the die' dropped:'has 505 pins, the block 506 ports' \
+	  moved:'is not where the block' supply:'supply pin VDD is not on TopMetal1'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if VIEWS_STEP=abstract VIEWS_LEF=$(ABSTRACT_CASES)/abstract_$$name.lef $(VIEWS_RUN) \
+	    > $(ABSTRACT_CASES)/$$name.log 2>&1; then \
+	    echo "views-abstract-cases: abstract_$$name.lef passed the read-back"; exit 1; fi; \
+	  grep -q "$$message" $(ABSTRACT_CASES)/$$name.log \
+	    || { echo "views-abstract-cases: abstract_$$name.lef failed without '$$message'"; exit 1; }; \
+	  grep '^views: FAIL' $(ABSTRACT_CASES)/$$name.log; \
+	done
+	@echo "views-abstract-cases: PASS: 4 bad abstracts failed the read-back"
 
 check-tools:
 	@for tool in $(TOOLS) signoff python3 sha256sum; do \

@@ -228,8 +228,8 @@ Read-back
    * - Check
      - Must hold
    * - Abstract read beside the database
-     - Size equal to the die, signal pins equal to the block's ports, VDD
-       and VSS on TopMetal1 alone
+     - Size equal to the die, signal pins equal to the block's ports in
+       name and shape, VDD and VSS on TopMetal1 alone
    * - Each model read by the timer
      - The cell ``txenc`` is there, and every clock-to-output table at its
        first point is slower at slow than at typical, and at typical than at

@@ -116,27 +116,41 @@ switch $step {
     extract_parasitics -ext_model_file $::env(VIEWS_RULES)
     write_spef $out/txenc_nom.spef
 
+    finish
+  }
+
+  abstract {
+    # VIEWS_LEF names another abstract to read in place of the written one
+    set lef $out/txenc.lef
+    if {[info exists ::env(VIEWS_LEF)]} {
+      set lef $::env(VIEWS_LEF)
+    }
+    read_db $results/6_final.odb
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
     # Abstract read back beside the database: size of the die, the same
     # ports, supply pins on TopMetal1
     set die [$block getDieArea]
-    read_lef -library $out/txenc.lef
+    read_lef -library $lef
     set macro [[ord::get_db] findMaster txenc]
     if {$macro eq "NULL"} {
-      fail "txenc.lef holds no macro txenc"
+      fail "[file tail $lef] holds no macro txenc"
     } else {
       set width [expr {[$macro getWidth] / double($dbu)}]
       set height [expr {[$macro getHeight] / double($dbu)}]
-      puts [format "views: txenc.lef is %.2f x %.2f um, die %.2f x %.2f um" $width $height \
+      puts [format "views: %s is %.2f x %.2f um, die %.2f x %.2f um" [file tail $lef] $width $height \
         [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
       if {[$macro getWidth] != [$die dx] || [$macro getHeight] != [$die dy]} {
-        fail "txenc.lef size differs from the die"
+        fail "[file tail $lef] size differs from the die"
       }
       set ports [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]
       set pins [lsort [lmap mterm [$macro getMTerms] { $mterm getName }]]
       if {$ports ne $pins} {
-        fail "txenc.lef has [llength $pins] pins, the block [llength $ports] ports"
+        fail "[file tail $lef] has [llength $pins] pins, the block [llength $ports] ports"
       }
       set signal 0
+      set moved 0
       foreach mterm [$macro getMTerms] {
         set layers {}
         foreach mpin [$mterm getMPins] {
@@ -151,13 +165,29 @@ switch $step {
           }
         } else {
           incr signal
+          set bterm [$block findBTerm [$mterm getName]]
+          if {$bterm ne "NULL"} {
+            set shape [$mterm getBBox]
+            set port [$bterm getBBox]
+            set placed [list [expr {[$shape xMin] + [$die xMin]}] [expr {[$shape yMin] + [$die yMin]}] \
+              [expr {[$shape xMax] + [$die xMin]}] [expr {[$shape yMax] + [$die yMin]}]]
+            if {$placed ne [list [$port xMin] [$port yMin] [$port xMax] [$port yMax]]} {
+              incr moved
+              if {$moved <= 5} {
+                fail "pin [$mterm getName] of [file tail $lef] is not where the block's port is"
+              }
+            }
+          }
         }
+      }
+      if {$moved > 5} {
+        fail "[expr {$moved - 5}] more pins of [file tail $lef] are not where the block's ports are"
       }
       set obstructions {}
       foreach box [$macro getObstructions] {
         dict incr obstructions [[$box getTechLayer] getName]
       }
-      puts "views: txenc.lef has $signal signal pins and obstructions on [join [lsort [dict keys $obstructions]] {, }]"
+      puts "views: [file tail $lef] has $signal signal pins and obstructions on [join [lsort [dict keys $obstructions]] {, }]"
     }
     finish
   }

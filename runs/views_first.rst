@@ -77,3 +77,38 @@ Liberty gave func setup WNS +0.807 ns at the slow corner (TNS 0) and hold
 +0.315 ns slow and +0.109 ns fast; shift setup +16.075 ns. The spare map
 holds 4,320 cells in 480 clusters, nine kinds of 480 each. The GDS is
 211.2 MB and the SPEF 166.6 MB.
+
+Third build: release 1.0, models from sign-off's extraction
+-------------------------------------------------------------
+
+``make views`` ran again on the release 1.0 layouts of both revisions
+(the content of the commit that adds this section, two threads). Each timing model is now
+written from sign-off's SPEF of its own corner, where the two earlier builds
+used the flow's nominal extraction for all three. Sign-off's files carry the
+LEF via resistances and scale the capacitance by 1.12 at slow and 0.88 at
+fast. Rev A's arcs at the first table point, before and after:
+
+==============================  ================  ================
+Arc                             nominal SPEF      corner's SPEF
+==============================  ================  ================
+fr_valid setup, slow            0.564 ns          0.719 ns
+st_strobe setup, slow           0.333 ns          0.472 ns
+apb_prdata[0] clock to Q, slow  2.681 ns          2.803 ns
+apb_prdata[0] clock to Q, fast  1.268 ns          1.208 ns
+core_clk latest tree, slow      1.912 ns          1.992 ns
+core_clk earliest tree, fast    0.737 ns          0.721 ns
+==============================  ================  ================
+
+Every read-back passed on both revisions, and 370 clock-to-output tables are
+ordered slow, typical, fast. The netlist and SDC read back with the nominal
+SPEF gave func setup WNS +0.777 ns at slow and hold +0.134 ns at fast.
+
+The abstract read-back is now a step of its own, and it also compares each
+signal pin's shape with the block's port. ``make views-abstract-cases`` made
+four bad abstracts from Rev A's and each failed with its own message::
+
+  views: FAIL: abstract_size.lef size differs from the die
+  views: FAIL: abstract_dropped.lef has 505 pins, the block 506 ports
+  views: FAIL: pin apb_clk of abstract_moved.lef is not where the block's port is
+  views: FAIL: supply pin VDD is not on TopMetal1 alone
+  views-abstract-cases: PASS: 4 bad abstracts failed the read-back
