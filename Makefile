@@ -340,10 +340,11 @@ views-revb: $(REVB_RESULTS)/6_final.gds
 	  VIEWS_SPEF_DIR=build/signoff/txenc_revb/parasitics
 
 # Every stage from the checkout to GDS for both revisions, Rev B as the
-# metal-only change of Rev A, then sign-off of each revision and the
-# project's own checks on both; a miss of any fails the target. The two
-# sign-off runs go one after the other: side by side they took the machine's
-# 47 GB of memory (runs/release_1_0.rst), and both write runs/signoff.csv.
+# metal-only change of Rev A, then sign-off of each revision, the project's
+# own checks on both and their hand-off views; a miss of any fails the
+# target. The two sign-off runs go one after the other: side by side they
+# took the machine's 47 GB of memory (runs/release_1_0.rst), and both write
+# runs/signoff.csv.
 SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff own-checks-reva own-checks-revb
@@ -353,6 +354,7 @@ signoff: gds revb-layout revb-synth
 	signoff run signoff/txenc_revb.toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k own-checks-reva || status=1; \
 	$(MAKE) -k own-checks-revb || status=1; \
+	$(MAKE) views views-abstract-cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; echo "signoff: PASS"
 
 own-checks-reva:
