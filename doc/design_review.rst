@@ -394,3 +394,67 @@ kinds that the Rev B changes take, and the wires across the keep-out.
        ``scripts/check_spares.py`` measures every cell of the final layout,
        so a cell beyond 100 um fails there.
      - runs/spares_regions.rst, run 7: farthest cell 92.5 um.
+
+Review of the interleaver's full-load change
+============================================
+
+The full-load change of the interleaver (Gray bank order at D = 62 to 64,
+eight-entry bank queues and store slots) changed its micro-architecture after
+the reviews above, so it had a review of its own, by a reviewer who read only
+the requirements, the specification and the interleaver's RTL. It traced the
+bank functions, the queue and store-slot logic, read against write priority,
+the ring wrap, resets and line stops in mid-traffic and the counter widths,
+and built a cycle model of the write path to check the specification's rates.
+It found no fault in the logic. Its model reproduced the specification's
+one-line rates and full-load margins to within 1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 20
+     - Four lines configured alike and started together at D = 37, I = 5.
+       In the review's model the lines run in step and the write path
+       takes 2.54 bytes a cycle, below the 2.72 of full load, so lines 2
+       and 3 miss the second strobe by 1,322 and 4,172 cycles.
+     - medium (as reported)
+     - Not reproduced in the RTL: the same load in the testbench (four
+       lines configured alike, enabled in one write) staged every line at
+       least 3,157 cycles before each strobe, at 3.28 to 3.51 ring bytes a
+       cycle during the turns. The review's model leaves out the RS
+       pipeline and parity and approximates the read latency; which of
+       these accounts for the difference was not traced. No RTL change. The review's proposed line
+       term in the bank function stays on record and was not tried.
+     - test=interleaver, full load at D = 37, I = 5 (runs/ilv_review.rst).
+   * - 21
+     - I = 2 at full load takes 2.00 bytes a cycle against 2.72.
+     - medium
+     - Already an open limit of the write generator in the specification
+       and the README. The review proposes a take that may end at the end
+       of the next block, which was not tried.
+     - runs/ilv_rates.rst (D = 5 and 9 with I = 2 short at every strobe).
+   * - 22
+     - The mapper width section called counts of an earlier RTL the
+       design's size and gave the interleaver's share on that RTL.
+     - low
+     - The section names the RTL that the width was decided on and gives
+       today's count, 68,264 cells (62,153 logic).
+     - The specification, Mapper width.
+   * - 23
+     - Three statements on the slowest settings were wrong: the lowest write
+       rate over "every I from 4" had been taken over a list of I only
+       (3.27 at D = 28, 29 and 37 with I = 9 in the review's model, against
+       3.29 at D = 27); D = 64 and 16 were called the depths with the
+       slowest writes; D = 39 with I = 7 was called the slowest setting,
+       where the review's model found 26 with smaller margins.
+     - low
+     - The statements are corrected. The bank mapping analysis now runs over
+       every I from 2 to 255 (3.28 at D = 28), and RTL probes of the review's
+       settings found 912 cycles at D = 43, I = 11, which now runs in
+       test=interleaver.
+     - test=interleaver, full load at D = 43, I = 11; runs/ilv_review.rst.

@@ -96,8 +96,8 @@ Mapper width
 
 The mapper width is the parameter ``TONES_PER_CYCLE`` in ``txenc_pkg``, and it
 is set to 2. It was planned at 4, with 2 to 4 accepted and the cell count as
-the deciding figure. Both widths were synthesized from one RTL with
-the same script and settings (runs/synth_width.rst):
+the deciding figure. Both widths were synthesized from the RTL of that time
+(commit cba8d80) with the same script and settings (runs/synth_width.rst):
 
 .. list-table::
    :header-rows: 1
@@ -113,15 +113,19 @@ the same script and settings (runs/synth_width.rst):
      - 51,890
 
 Both counts lie well above the planned 31,000 cells. Most of the excess is in
-the interleaver (about 24,000 cells for the per-line chunk packers, the
-per-bank write queues and the write address generator) and in the
+the interleaver (about 24,000 cells on that RTL for the per-line chunk
+packers, the per-bank write queues and the write address generator) and in the
 Reed-Solomon encoder (about 7,000 cells for the per-line remainders and the
 constant maps of all nine values of R). The width moves only the recursion
 and the mapper, about 2,100 logic cells, so we took 2, which comes nearer the
 estimate. No function was removed to approach it. At width 2 the design codes
 one pair a cycle, uses each table word over two cycles and fills output slots
 0 and 1 only. Width 4 codes two pairs a cycle and stays in the RTL. The
-measured figures in this specification are those of width 2.
+measured figures in this specification are those of width 2. The RTL grew
+after the decision, through findings 10 to 14 of the design review and the
+interleaver's full-load change, and now synthesizes to 68,264 cells (62,153
+logic), of which the full-load change added about 3,700 in the interleaver
+(runs/ilv_rates.rst).
 
 The one-cycle recursion
 -----------------------
@@ -357,8 +361,11 @@ in the bench list, runs/ilv_rates.rst). The rate is not a term of
      - 3.99 (I = 23)
 
 At I = 2 and 3 a beat can reach three interleaver blocks, and such a beat is
-taken over two cycles. The bank mapping analysis gives 3.29 bytes a cycle as
-the lowest write rate over every D and every I from 4 up, at D = 27.
+taken over two cycles. Over every D and every I from 4 to 255 that is prime
+to D, the bank mapping analysis (``scripts/ilv_bank_map.py --every-block``)
+gives 3.28 bytes a cycle as the lowest write rate, at D = 28, with 3.28 at
+D = 29 and 37 and 3.29 at D = 27 next. Its first run, over a list of block
+lengths only, had given 3.29 at D = 27.
 
 At the full load of four lines of 8,192 tones at 15 bits a symbol takes S =
 14,848 ring bytes a line (see Ring rule), so the interleaver must take 59,392
@@ -385,12 +392,28 @@ such byte to the strobe (runs/ilv_rates.rst).
      - 3.33 to 3.42
      - 3,733
 
-D = 64 and 16 are the depths with the slowest writes alone, at the largest I
-that the ring rule allows there at this load. D = 39 with I = 7 is the slowest
-setting that a cycle model of the write path with reads found. Probes of seven
-more settings at full load (D = 11, 35, 45, 59 and 61 at their slowest block
-lengths in that model, and I = 3 at D = 16 and 64) kept margins of 660 cycles
-or more. I = 2 is the exception, and an open limit of the write generator.
+D = 64 and 16 are run at the largest I that the ring rule allows there at
+this load. D = 39 with I = 7 is the slowest setting that our cycle model of
+the write path with reads found. The review of the full-load change, with a
+cycle model of its own, named other settings, and RTL probes of them gave
+smaller margins than D = 39, the smallest 912 cycles at D = 43 with I = 11.
+That setting and D = 37 with I = 5, four lines in step that the review's
+model put below the load, now run in test=interleaver too:
+
+.. list-table:: Full load with reads, settings from the review
+   :header-rows: 1
+
+   * - Setting
+     - Smallest margin to a strobe, cycles
+   * - D = 43, I = 11
+     - 912
+   * - D = 37, I = 5
+     - 3,157
+
+Probes of fifteen more settings at full load (D = 11, 35, 45, 59 and 61 at
+their slowest block lengths in our model, I = 3 at D = 16 and 64, and D = 21,
+27, 28, 29, 35, 37, 47 and 53 from the review's list) kept margins of 660 cycles
+or more, the smallest at D = 16 with I = 3. I = 2 is the exception, and an open limit of the write generator.
 Its input rate of 2.00 bytes a cycle is below the 2.72 that full load needs,
 so at that load four lines at I = 2 fall further behind with every symbol,
 whatever D is (runs/ilv_rates.rst).

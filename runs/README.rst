@@ -89,6 +89,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `mutants`_ 4             3057645      mutant proofs        --        --         --        --        --          --   68,264 (62,153)
 `release_1_0`_ A         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.473       0    68,264 (62,153)
 `release_1_0`_ B         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.473       0    68,268 (62,471)
+`ilv_review`_            uncommitted  bench probes         --        --         --        --        --          --   68,264 (62,153)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -118,6 +119,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _clock_signoff: clock_signoff.rst
 .. _revb_function: revb_function.rst
 .. _grt_apb_strip: grt_apb_strip.rst
+.. _ilv_review: ilv_review.rst
 .. _spares_regions: spares_regions.rst
 .. _grt_west_column: grt_west_column.rst
 .. _revb_eco: revb_eco.rst

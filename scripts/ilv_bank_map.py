@@ -133,11 +133,13 @@ def read_collisions(mapping):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--queue-depth", type=int, default=QUEUE_DEPTH, help="words a bank queue holds")
+    parser.add_argument("--every-block", action="store_true", help="every I from 2 to 255, not the listed ones")
     args = parser.parse_args()
 
-    configs = [(int(d), i) for d in DEPTHS for i in BLOCKS if math.gcd(i, int(d)) == 1]
+    blocks = tuple(range(2, 256)) if args.every_block else BLOCKS
+    configs = [(int(d), i) for d in DEPTHS for i in blocks if math.gcd(i, int(d)) == 1]
     slots = np.array([takes(i, d, s) for d, i in configs for s in STARTS])
-    print(f"{len(configs)} configurations, D = 1 to 64 and I in {BLOCKS}, "
+    print(f"{len(configs)} configurations, D = 1 to 64 and I in {'2 to 255' if args.every_block else blocks}, "
           f"{len(STARTS)} x {TAKES} takes each, queues of {args.queue_depth} words")
     print()
 

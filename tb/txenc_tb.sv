@@ -1124,13 +1124,15 @@ module txenc_tb;
   endtask
 
   // Four lines of 8,192 tones at 15 bits, at the largest block lengths that the ring
-  // rule allows at D = 64 and 16, and at D = 39 with I = 7, where the queues fill the
-  // most. Every strobe after the first comes one symbol period after the last, and by
+  // rule allows at D = 64 and 16, at D = 39 with I = 7, where the queues fill the
+  // most, at D = 43 with I = 11, the smallest margin that probes found, and at D = 37
+  // with I = 5, four lines in step that a cycle model of the write path put below the
+  // load. Every strobe after the first comes one symbol period after the last, and by
   // then every line must have had the framer bytes of its whole turn. A late line is
   // counted and the run goes on, so that one run gives the margins of every setting.
   task automatic run_full_load();
-    int depth[3] = '{64, 16, 39};
-    int block[3] = '{23, 99, 7};
+    int depth[5] = '{64, 16, 39, 43, 37};
+    int block[5] = '{23, 99, 7, 11, 5};
     int next_strobe;
     int need[4];
     int staged_at[4];
@@ -1143,7 +1145,7 @@ module txenc_tb;
     int settings;
 
     // one other setting from the command line, for probes
-    settings = 3;
+    settings = 5;
     if ($value$plusargs("depth=%d", depth[0]) && $value$plusargs("block=%d", block[0]))
       settings = 1;
 
@@ -2452,7 +2454,7 @@ module txenc_tb;
     if (test_name == "workload")
       watchdog_cycles = 400000;
     if (test_name == "interleaver" || test_name == "full_load")
-      watchdog_cycles = 500000;
+      watchdog_cycles = 700000;
     $display("txenc_tb: test %s seed %0d core period %0.3f ns, %0d tones a cycle", test_name, seed, core_period,
              TONES_PER_CYCLE);
 
