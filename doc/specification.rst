@@ -1426,8 +1426,15 @@ and nets are not touched by repair.
 
 Below the taps the tree builder works on the ten tap nets and on apb_clk
 only, with clusters of at most 8 sinks for the library's fanout limit of 8
-and a skew bound of 0.4 ns. apb_clk gets its own small tree from its pin
-over the APB strip.
+and a skew bound of 0.4 ns. apb_clk gets a tree of its own from its pin.
+The plan placed that tree over the APB strip, but the tree builder puts no
+cell into the strip's exclusive region, so in release 1.0 its 555 buffers
+stand in the corridor and the row above bank 3, up to 1.7 mm from the
+registers, with 2.0 to 2.16 ns of latency and 791 ps of slew at the slowest
+register. That meets the 20 ns period and every limit that sign-off checks,
+and it causes the global-routing overflow at the strip's west end. Taking
+the region away while the tree is built gives 75 buffers in the strip and
+1.16 to 1.18 ns (runs/grt_hot_spots.rst), for the next full-mask revision.
 
 The taps sit two to six repeaters deep in the trunk, and the tree builder
 balances each tap's tree alone. Without correction the taps kept their

@@ -90,6 +90,20 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `release_1_0`_ A         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.473       0    68,264 (62,153)
 `release_1_0`_ B         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.473       0    68,268 (62,471)
 `ilv_review`_            uncommitted  bench probes         --        --         --        --        --          --   68,264 (62,153)
+`grt_hot_spots`_ probe   uncommitted  global route         +0.69     0.00       +0.15     972       7.336       --   68,264 (62,153)
+`grt_hot_spots`_ 1       uncommitted  global route         +0.66     0.00       +0.15     3,663     7.339       --   68,264 (62,153)
+`grt_hot_spots`_ 2       uncommitted  final layout         +0.74     0.00       +0.14     419       7.357       0    68,264 (62,153)
+`grt_hot_spots`_ 3       uncommitted  final layout         +0.64     0.00       +0.12     352       7.365       0    68,264 (62,153)
+`grt_hot_spots`_ 2 (s2)  uncommitted  global route         +0.59     0.00       +0.15     1,079     7.338       --   68,264 (62,153)
+`grt_hot_spots`_ 3 (s2)  uncommitted  global route         +0.57     0.00       +0.15     880       7.340       --   68,264 (62,153)
+`grt_hot_spots`_ 2 (s3)  uncommitted  global route         +0.65     0.00       +0.13     894       7.327       --   68,264 (62,153)
+`grt_hot_spots`_ 3 (s3)  uncommitted  global route         +0.63     0.00       +0.15     507       7.331       --   68,264 (62,153)
+`grt_hot_spots`_ 4       uncommitted  global route         +0.51     0.00       +0.14     2,783     7.343       --   68,264 (62,153)
+`grt_hot_spots`_ 4 (s2)  uncommitted  global route         +0.71     0.00       +0.13     3,284     7.350       --   68,264 (62,153)
+`grt_hot_spots`_ 5       uncommitted  global route         +0.61     0.00       +0.13     3,751     7.367       --   68,264 (62,153)
+`grt_hot_spots`_ 5 (s2)  uncommitted  global route         +0.61     0.00       +0.14     2,186     7.335       --   68,264 (62,153)
+`grt_hot_spots`_ 6       uncommitted  global route         +0.34     0.00       +0.13     23,760    7.351       --   68,264 (62,153)
+`grt_hot_spots`_ 7       uncommitted  final layout         +0.69     0.00       +0.13     407       7.363       0    68,264 (62,153)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -120,6 +134,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _revb_function: revb_function.rst
 .. _grt_apb_strip: grt_apb_strip.rst
 .. _ilv_review: ilv_review.rst
+.. _grt_hot_spots: grt_hot_spots.rst
 .. _spares_regions: spares_regions.rst
 .. _grt_west_column: grt_west_column.rst
 .. _revb_eco: revb_eco.rst
