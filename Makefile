@@ -137,14 +137,16 @@ lec: $(RESULTS)/3_place.odb
 
 # Surviving mutants of sign-off's mutant check, each synthesized from its
 # patch in tests/cases/mutants and compared with the unchanged RTL; the target
-# fails unless every one is proved equal
+# fails unless every one is proved equal. MUTANT_WALL is the equivalence
+# checker's time budget for each, in seconds.
 MUTANTS ?= 2 10 28 30
+MUTANT_WALL ?= 1800
 
 .PHONY: mutant-equiv
 mutant-equiv:
 	@status=0; \
 	for number in $(MUTANTS); do \
-	  SYNTH_RUN='$(SYNTH_RUN)' LEC_RUN='$(LEC_RUN)' RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
+	  SYNTH_RUN='$(SYNTH_RUN)' LEC_RUN='$(LEC_RUN)' LEC_WALL=$(MUTANT_WALL) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
 	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" \
 	  scripts/mutant_equiv.sh tests/cases/mutants/mutant_$$number.patch build/mutant_equiv/$$number || status=1; \
 	done; \
