@@ -6,6 +6,11 @@
 include = "signoff/txenc.common.toml"
 design = "design.json"
 
+# The extra rules run flat on one thread. On Rev A's release layout they had
+# not finished when the default time-out stopped them after 180 minutes
+# (runs/release_1_0.rst), so this run gets eight times the tools' time-outs.
+patience = 8
+
 [vars]
 layout = "build/txenc/flow/results/ihp-sg13g2/txenc/base"
 
