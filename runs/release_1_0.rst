@@ -5,10 +5,10 @@ This is the whole sign-off of the final layouts: Rev A from the full-load
 interleaver RTL on the strip floorplan, and Rev B as the metal-only change of
 that Rev A. Both were built at 8 threads from commit 8b8f40e's content,
 stage by stage in the working build (synthesis, floorplan, placement, clock
-tree, routing, GDS, then ``make revb-layout`` and ``make revb-synth``). A
-fresh clone of the same commit rebuilds the same placed DEF, as the stage
-keys compare content; the whole ``make signoff`` was not rerun from a fresh
-clone in this session. The sign-off command ran on each configuration with
+tree, routing, GDS, then ``make revb-layout`` and ``make revb-synth``).
+Later, one ``make signoff`` from a fresh clone rebuilt both layouts the same
+and signed them off again with the same figures (Clean rebuild and make
+signoff, below). The sign-off command ran on each configuration with
 ``--record`` (Rev A at 8 jobs, 50 minutes; Rev B at 8 jobs, 48
 minutes, after a first Rev B run at 6 jobs beside Rev A's was killed by the
 machine's memory limit), and the own checks of each revision followed as
@@ -79,18 +79,6 @@ four flops for Change 2 (runs/revb_eco.rst); Rev B's spare map marks the
 same 29 as used. ``make views`` then wrote both revisions' views; their LEF
 abstracts are identical.
 
-Not run
--------
-
-- The kit's extra DRC rules (``signoff/txenc_drc_extra.toml``, ``--only
-  drc``, one job each). The first Rev B sign-off run, beside Rev A's and
-  both extra-rule runs, was killed at the machine's 47 GB memory limit, so
-  the extra-rule runs were stopped to free memory: Rev A's after 90 minutes,
-  52 of them in the deck, and Rev B's after 4. Neither has a result.
-- ``make signoff`` as one target from a fresh clone; the stages and checks
-  it runs were run one by one on the same content.
-- The routed repair's cost and slack comparison: see runs/clock_signoff.rst.
-
 Release run
 -----------
 
@@ -117,3 +105,75 @@ Both release runs gave SIGNOFF PASS.
 A first Rev B release run, at 7 jobs beside Rev A's, was stopped when the
 machine's free memory reached zero, before the kernel could stop either run,
 and was started again on its own.
+
+Clean rebuild and make signoff
+------------------------------
+
+The release was then rebuilt from fresh clones, with ``build/`` empty:
+
+1. A clone of commit fd93152 ran ``make gds revb-layout revb-synth
+   THREADS=8``, synthesis to both revisions' GDS, in about six minutes.
+   Both final DEFs are byte for byte those of the release, with the SHA-256
+   sums ``e4002520...`` (Rev A) and ``0f865dcf...`` (Rev B). The GDS files
+   differ only in the dates of their library and cell headers: with those
+   left out, the record streams hash alike (``7d1a7262...`` and
+   ``b48d33d7...``, 16,380,874 and 16,388,343 records).
+2. A clone of commit 149a03e ran ``make signoff THREADS=8`` as one target:
+   synthesis, the flow, Rev B's change and synthesis, the sign-off command
+   on both configurations with ``--record`` one after the other, the own
+   checks of both revisions, and since commit 196d0b7 the hand-off views and
+   the bad-abstract cases. Its results are below.
+
+It printed ``signoff: PASS`` after 1 h 55 min (the largest process held
+15 GB). The figures equal those of the first runs above, and
+``runs/signoff.csv`` came out unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS txenc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS txenc_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   Rev A: setup +0.450192 ns (func, slow), hold +0.148139 ns (func, fast),
+          IR 0.168%, mutants 86.7% (26 of 30), control 100%, lines 99.87%,
+          branches 99.66%, router violations 0, DRC 0 on the main rules
+   insertion delay 2.151 ns at u_seq.slot_word[466]$_DFFE_PP_/CLK, limit 3.0 ns
+   skew            0.297 ns, limit 0.6 ns
+   views-abstract-cases: PASS: 4 bad abstracts failed the read-back
+   signoff: PASS
+
+Every own check passed on both revisions: lec and lec-final, the floorplan,
+spare (1.86%, every cell within 92.2 um of each kind), clock, hook and reset
+checks, xprop-sim and scan-sim on Rev A; lec-revb, the base-layer comparison,
+the clock and reset checks, xprop-sim and scan-sim on Rev B. The views of
+both revisions were written and read back, and Rev A's and Rev B's LEF
+abstracts are the same byte for byte. ``make mutant-equiv``, which takes an
+hour and is not part of ``make signoff``, passed on the same RTL
+(runs/mutants.rst). CI (``.ci/run`` from a fresh clone with an empty HOME)
+passed in 10 min 16 s on commit f807461, beside the Rev B sign-off run.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran on copies of both release layouts, each with
+``signoff run signoff/txenc_drc_extra.toml --only drc -j 2 -D
+layout=FOLDER`` and its own ``--out``. Neither gave a result:
+
+- Rev A: the main decks passed, and the extra deck, which sign-off runs flat
+  on one thread, had not finished when sign-off's time-out stopped it after
+  180 minutes (8 GB, 3 h 19 min in all)::
+
+    ERROR drc          2 of 3 items passed, 11951 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+- Rev B: stopped after 145 minutes of the extra deck by a guard that we ran
+  beside it, when the machine's free memory fell to 4 GB with this run,
+  Rev A's and the Rev A sign-off run of ``make signoff`` side by side.
+
+``signoff/txenc_drc_extra.toml`` now sets ``patience = 8``, so the next
+run may take up to eight hours. It has to run alone, one revision at a
+time, and has not been started again.
+
+Not run
+-------
+
+- The kit's extra DRC rules to the end, on either revision (above).
+- The routed repair's cost and slack comparison: see runs/clock_signoff.rst.
