@@ -7,9 +7,10 @@ include = "signoff/txenc.common.toml"
 design = "design.json"
 
 # The extra rules run flat on one thread. On Rev A's release layout they had
-# not finished when the default time-out stopped them after 180 minutes
-# (runs/release_1_0.rst), so this run gets eight times the tools' time-outs.
-patience = 8
+# not finished when a time-out stopped them after 180 minutes
+# (runs/release_1_0.rst), so this run gets five times the tools' time-outs,
+# 300 minutes, which still ends within a working day's run.
+patience = 5
 
 [vars]
 layout = "build/txenc/flow/results/ihp-sg13g2/txenc/base"
