@@ -106,6 +106,10 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `grt_hot_spots`_ 5 (s2)  uncommitted  global route         +0.61     0.00       +0.14     2,186     7.335       --   68,264 (62,153)
 `grt_hot_spots`_ 6       uncommitted  global route         +0.34     0.00       +0.13     23,760    7.351       --   68,264 (62,153)
 `grt_hot_spots`_ 7       uncommitted  final layout         +0.69     0.00       +0.13     407       7.363       0    68,264 (62,153)
+`grt_hot_spots`_ 8       uncommitted  global route         not kept  not kept   not kept  424       not kept    --   68,264 (62,153)
+`grt_hot_spots`_ 9       uncommitted  route estimate       --        --         --        --        not kept    --   68,264 (62,153)
+`grt_hot_spots`_ 10      uncommitted  global route         not kept  not kept   not kept  87        not kept    --   68,264 (62,153)
+`grt_hot_spots`_ 11      uncommitted  global route         +0.67     0.00       +0.15     9,290     7.325       --   68,264 (62,153)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst

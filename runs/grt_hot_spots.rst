@@ -212,6 +212,64 @@ in run 2). In run 2 apb_clk reaches its registers at 1.05 ns at the slow
 corner. ``make check-clock`` on run 2's extraction gave 2.186 ns of insertion
 delay and 0.363 ns of skew for core_clk.
 
+Router settings and the S2 mouth
+--------------------------------
+
+Later probes asked whether the overflow is a shortage of tracks or of the
+capacity that the layer adjustments hold back, and tried the first change at
+S2. Probes 8 to 10 ran the global router alone, at 4 threads, on the clock
+tree database of the release layout or of run 2, with no repair after it, so
+their overflow is the router's first result (424 and 398 tracks where the
+flow's step, with its repair, ends at 465 and 419). Run 11 is run 2 with soft
+placement blockages in S2's middle rows on both sides of the first channel
+(x 1,000 to 1,154 and 1,294 to 1,400 um), taken through the flow to global
+routing.
+
+========  ==================================  ===========  ========  ===========================
+Run       Change                              Database     Overflow  Tightest area against what
+                                                                     detailed routing can fill
+========  ==================================  ===========  ========  ===========================
+8         30 rounds (the flow's setting)      release      424       104%, APB strip west end
+8         50 rounds, the router's default     release      788       106%, APB strip west end
+8         100 rounds                          release      788       106%, APB strip west end
+9         routability estimate                release      --        107%, APB strip west end;
+                                                                     will route
+10        adjustments as the flow             run 2        398       100%, west column
+10        Metal2 0.50, Metal3 0.30            run 2        172       104%, west column
+10        and Metal4, Metal5 0.10             run 2        87        107%, west column
+11        soft blockages at the S2 mouth      run 2 flow   9,290     not kept
+========  ==================================  ===========  ========  ===========================
+
+The router stops its rounds as soon as no gcell edge is short of real
+tracks, and every overflowing edge still has free tracks, so more rounds do
+not help (probe 8). What remains is demand over the adjusted capacity, one or
+two tracks an edge at about 400 edges. The router's own estimate of what
+detailed routing can fill put the release layout's tightest area at the APB
+strip's west end (104 to 107%), and with run 2's clock tree the tightest is
+the west column at 100%, with no area above it.
+
+Lower adjustments (probe 10) cut the overflow to 87 tracks, but the router
+then packed the west column tighter. Its tightest area rose from 100 to 107%
+of what detailed routing can fill, and 0.3% of the die went over 100%. The
+held-back capacity is real room for the detailed router there, not slack,
+so the adjustments were not lowered.
+
+Run 11 took S2's overflow at the mouth from 120 to 69 tracks, but the new
+blockages changed the global placement. The placer moved logic into S1 and
+the west column at y = 1,600 um, and the overflow rose to 9,290 tracks
+(5,444 in S1), with setup +0.67 ns and hold +0.15 ns at global routing. As
+with the encoder's regions, a change of the floorplan near the hot spots
+reshuffles the placement, and the gain at the mouth is lost elsewhere.
+
+What is left needs less demand where the hot spots are. The west column's
+share comes from the RS encoder's eight constant maps of 32 feedback bits to
+128 remainder bits, selected by R, packed into a column 335 um wide, and S2's
+from the banks' read and write streams and the BIST bus through the first
+channel's mouth. Neither has a fix in the placement or router settings that
+these runs found. A change of the encoder's update structure (RTL) or of the
+macro columns (a wider west column or first channel) is what remains, both
+for a full-mask revision.
+
 What failed or was not run
 --------------------------
 
