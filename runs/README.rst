@@ -110,6 +110,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `grt_hot_spots`_ 9       uncommitted  route estimate       --        --         --        --        not kept    --   68,264 (62,153)
 `grt_hot_spots`_ 10      uncommitted  global route         not kept  not kept   not kept  87        not kept    --   68,264 (62,153)
 `grt_hot_spots`_ 11      uncommitted  global route         +0.67     0.00       +0.15     9,290     7.325       --   68,264 (62,153)
+`grt_hot_spots`_ 12      uncommitted  global route         +0.61     0.00       +0.15     249       7.323       --   68,264 (62,153)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst

@@ -212,18 +212,18 @@ in run 2). In run 2 apb_clk reaches its registers at 1.05 ns at the slow
 corner. ``make check-clock`` on run 2's extraction gave 2.186 ns of insertion
 delay and 0.363 ns of skew for core_clk.
 
-Router settings and the S2 mouth
---------------------------------
+Router settings and two floorplan changes
+-----------------------------------------
 
 Later probes asked whether the overflow is a shortage of tracks or of the
-capacity that the layer adjustments hold back, and tried the first change at
-S2. Probes 8 to 10 ran the global router alone, at 4 threads, on the clock
+capacity that the layer adjustments hold back, and tried two floorplan
+changes. Probes 8 to 10 ran the global router alone, at 4 threads, on the clock
 tree database of the release layout or of run 2, with no repair after it, so
 their overflow is the router's first result (424 and 398 tracks where the
 flow's step, with its repair, ends at 465 and 419). Run 11 is run 2 with soft
 placement blockages in S2's middle rows on both sides of the first channel
 (x 1,000 to 1,154 and 1,294 to 1,400 um), taken through the flow to global
-routing.
+routing, as is run 12 (below).
 
 ========  ==================================  ===========  ========  ===========================
 Run       Change                              Database     Overflow  Tightest area against what
@@ -238,6 +238,7 @@ Run       Change                              Database     Overflow  Tightest ar
 10        Metal2 0.50, Metal3 0.30            run 2        172       104%, west column
 10        and Metal4, Metal5 0.10             run 2        87        107%, west column
 11        soft blockages at the S2 mouth      run 2 flow   9,290     not kept
+12        west column 55% of the spare width  run 2 flow   249       105%, west column
 ========  ==================================  ===========  ========  ===========================
 
 The router stops its rounds as soon as no gcell edge is short of real
@@ -261,14 +262,23 @@ the west column at y = 1,600 um, and the overflow rose to 9,290 tracks
 with the encoder's regions, a change of the floorplan near the hot spots
 reshuffles the placement, and the gain at the mouth is lost elsewhere.
 
+Run 12 is run 2 with the west column given 55% of the width that the four
+macro columns and their channels leave, in place of 48%, so that it grows
+from 329 to 377 um and the east column shrinks by as much. Overflow fell to
+249 tracks: 117 in the west column, 89 in S2 by the first channel and 43
+elsewhere. The encoder stayed in the west column beside bank 2, its tightest
+area at 105% of what detailed routing can fill, and setup at global routing
+fell to +0.61 ns (+0.71 ns in run 2). It is the lowest overflow so far, but
+it moves every macro and was taken no further than global routing.
+
 What is left needs less demand where the hot spots are. The west column's
 share comes from the RS encoder's eight constant maps of 32 feedback bits to
-128 remainder bits, selected by R, packed into a column 335 um wide, and S2's
-from the banks' read and write streams and the BIST bus through the first
-channel's mouth. Neither has a fix in the placement or router settings that
-these runs found. A change of the encoder's update structure (RTL) or of the
-macro columns (a wider west column or first channel) is what remains, both
-for a full-mask revision.
+128 remainder bits, selected by R, packed into a column about 330 um wide,
+and S2's from the banks' read and write streams and the BIST bus through the
+first channel's mouth. Neither has a fix in the router settings, and a wider
+column took only 15 of the west column's tracks. A change of the encoder's
+update structure (RTL), or a macro placement that gives S2 more height at the
+first channel, is what remains, both for a full-mask revision.
 
 What failed or was not run
 --------------------------
@@ -284,8 +294,8 @@ stands overflows by about 1,000 tracks beside bank 0, with seed 3 by 425 in
 the west column beside bank 2, and no region held it beside bank 2 without
 spreading it.
 
-No change was tried for S2. Moving load off that street needs a change of the
-macro placement or of the BIST bus, both outside this work.
+For S2, only the soft blockages of run 11 were tried. Moving load off that
+street needs a change of the macro placement or of the BIST bus.
 
 GDS, a whole sign-off run, the equivalence check, the scan and X
 simulations and the hook check were not run on runs 2 and 7. Sign-off ran its
