@@ -18,5 +18,9 @@ REPAIR_LOG = python3 tools/repair_log.py
 # Simulation: poppy in four states, with the kit's cell and SRAM models
 SIM_RUN = tools/sim.sh
 
+# Simulation of many runs: poppy's verilate mode builds the bench once
+SIM_BUILD = tools/sim_build.sh
+SIM_BENCH = tools/sim_bench.sh
+
 # Programs that the build needs on the path
 TOOLS = gatesyn laypnr eqcheck poppy
