@@ -189,6 +189,40 @@ xprop-sim:
 	python3 scripts/xprop_sim.py $(if $(XPROP_RTL_DIR),--rtl-dir $(XPROP_RTL_DIR)) \
 	  --bench tb/xprop_tb.sv --out $(XPROP_OUT) --sim "$(SIM_RUN)"
 
+# Interleaver at full load over every legal block length and depth, outside CI
+# and sign-off (about 40 minutes at six runs at once). ILV_SWEEP_ARGS can
+# narrow it, for example to --depths 39,43, and ILV_SWEEP_RTL_DIR takes the
+# RTL from another folder.
+ILV_SWEEP_THREADS ?= 6
+ILV_SWEEP_OUT ?= $(BUILD)/ilv_sweep
+ILV_SWEEP_RTL_DIR ?=
+ILV_SWEEP_ARGS ?=
+
+.PHONY: ilv-sweep
+ilv-sweep:
+	python3 scripts/ilv_sweep.py --out $(ILV_SWEEP_OUT) --threads $(ILV_SWEEP_THREADS) \
+	  $(if $(ILV_SWEEP_RTL_DIR),--rtl-dir $(ILV_SWEEP_RTL_DIR)) $(ILV_SWEEP_ARGS) \
+	  --build "$(SIM_BUILD)" --run "$(SIM_BENCH)"
+
+# The sweep must fail on a copy of the RTL with four-entry write queues and
+# take-store slots, which misses at D = 39, I = 7
+ILV_SWEEP_BAD := $(BUILD)/ilv_sweep_bad
+
+.PHONY: ilv-sweep-cases
+ilv-sweep-cases:
+	rm -rf $(ILV_SWEEP_BAD)
+	mkdir -p $(ILV_SWEEP_BAD)
+	cp -r rtl $(ILV_SWEEP_BAD)/
+	patch -d $(ILV_SWEEP_BAD) -p1 --forward --batch --no-backup-if-mismatch -s < tests/cases/ilv_queue4_bad.patch
+	@if python3 scripts/ilv_sweep.py --out $(ILV_SWEEP_BAD)/sweep --threads $(ILV_SWEEP_THREADS) \
+	  --rtl-dir $(ILV_SWEEP_BAD)/rtl --depths 39,43 --blocks 5,7,11 \
+	  --build "$(SIM_BUILD)" --run "$(SIM_BENCH)" > $(ILV_SWEEP_BAD)/sweep.log 2>&1; then \
+	  echo "ilv-sweep-cases: the sweep passed on the bad interleaver"; exit 1; fi
+	@grep -q "^ilv-sweep: miss: D = 39, I = 7:" $(ILV_SWEEP_BAD)/sweep.log \
+	  || { echo "ilv-sweep-cases: no miss at D = 39, I = 7, see $(ILV_SWEEP_BAD)/sweep.log"; exit 1; }
+	@grep "^ilv-sweep: \(miss\|error\|FAIL\)" $(ILV_SWEEP_BAD)/sweep.log
+	@echo "ilv-sweep-cases: PASS: the sweep failed on the bad interleaver"
+
 # Cells kept for Rev B in STATUS, with their connections, in the placed design
 HOOKS_DEF ?= $(RESULTS)/3_place.def
 

@@ -426,11 +426,16 @@ one-line rates and full-load margins to within 1%.
      - Not reproduced in the RTL: the same load in the testbench (four
        lines configured alike, enabled in one write) staged every line at
        least 3,157 cycles before each strobe, at 3.28 to 3.51 ring bytes a
-       cycle during the turns. The review's model leaves out the RS
-       pipeline and parity and approximates the read latency; which of
-       these accounts for the difference was not traced. No RTL change. The review's proposed line
-       term in the bank function stays on record and was not tried.
-     - test=interleaver, full load at D = 37, I = 5 (runs/ilv_review.rst).
+       cycle during the turns. The difference is the start: the RTL sets
+       the lines up one after another, 7 cycles apart, so with the
+       testbench's framer lines 2 and 3 run two and four beats behind
+       lines 0 and 1 and never in step. Given those offsets the review's model
+       gives 3.41 bytes a cycle, as the RTL took before the first strobe.
+       Lines in step, which need a framer that holds back beats, were not
+       run. No RTL change. The review's proposed line term in the bank
+       function stays on record and was not tried.
+     - test=interleaver, full load at D = 37, I = 5 (runs/ilv_review.rst);
+       the probe and model run in runs/ilv_sweep.rst.
    * - 21
      - I = 2 at full load takes 2.00 bytes a cycle against 2.72.
      - medium

@@ -410,13 +410,16 @@ model put below the load, now run in test=interleaver too:
    * - D = 37, I = 5
      - 3,157
 
-Probes of fifteen more settings at full load (D = 11, 35, 45, 59 and 61 at
-their slowest block lengths in our model, I = 3 at D = 16 and 64, and D = 21,
-27, 28, 29, 35, 37, 47 and 53 from the review's list) kept margins of 660 cycles
-or more, the smallest at D = 16 with I = 3. I = 2 is the exception, and an open limit of the write generator.
-Its input rate of 2.00 bytes a cycle is below the 2.72 that full load needs,
-so at that load four lines at I = 2 fall further behind with every symbol,
-whatever D is (runs/ilv_rates.rst).
+``make ilv-sweep`` runs the same load at every legal setting, 3,239 in all
+(runs/ilv_sweep.rst). Every line was staged at every strobe except at I = 2.
+The smallest margins are at I = 3, where a beat that reaches a third block is
+also taken over two cycles, from 151 cycles at D = 49 to 952 (D from 2 up).
+From I = 4 up the smallest is the 912 cycles of D = 43 with I = 11 above.
+I = 2 is the exception, and an open limit of the write generator. Its input
+rate of 2.00 bytes a cycle is below the 2.72 that full load needs, so at that
+load four lines at I = 2 fall further behind with every symbol at every D
+from 3 up (runs/ilv_rates.rst). At D = 1 the positions run in byte order, no beat is
+split, and the lines are staged.
 
 .. list-table:: Bank budget per symbol, each bank, worst load
    :header-rows: 1

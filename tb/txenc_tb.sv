@@ -1123,6 +1123,29 @@ module txenc_tb;
     check_status(4'h0, 1'b0);
   endtask
 
+  // Settings list for sweeps, one "D I" pair a line, in place of run_full_load's own five
+  int list_depth[$];
+  int list_block[$];
+
+  task automatic read_settings(string path);
+    int fd;
+    int depth;
+    int block;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("bench: cannot read the settings file %s", path));
+      return;
+    end
+    while ($fscanf(fd, "%d %d", depth, block) == 2) begin
+      list_depth.push_back(depth);
+      list_block.push_back(block);
+    end
+    $fclose(fd);
+    if (list_depth.size() == 0)
+      fail($sformatf("bench: no settings in %s", path));
+    $display("full load: %0d settings from %s", list_depth.size(), path);
+  endtask
+
   // Four lines of 8,192 tones at 15 bits, at the largest block lengths that the ring
   // rule allows at D = 64 and 16, at D = 39 with I = 7, where the queues fill the
   // most, at D = 43 with I = 11, the smallest margin that probes found, and at D = 37
@@ -1131,8 +1154,8 @@ module txenc_tb;
   // then every line must have had the framer bytes of its whole turn. A late line is
   // counted and the run goes on, so that one run gives the margins of every setting.
   task automatic run_full_load();
-    int depth[5] = '{64, 16, 39, 43, 37};
-    int block[5] = '{23, 99, 7, 11, 5};
+    int depth[$] = '{64, 16, 39, 43, 37};
+    int block[$] = '{23, 99, 7, 11, 5};
     int next_strobe;
     int need[4];
     int staged_at[4];
@@ -1143,11 +1166,18 @@ module txenc_tb;
     int short_bytes;
     int misses;
     int settings;
+    int misses_before;
+    int beats_before;
 
     // one other setting from the command line, for probes
     settings = 5;
     if ($value$plusargs("depth=%d", depth[0]) && $value$plusargs("block=%d", block[0]))
       settings = 1;
+    if (list_depth.size() > 0) begin
+      depth = list_depth;
+      block = list_block;
+      settings = list_depth.size();
+    end
 
     feed_mode = FEED_HONOUR;
     feed_gap_percent = 0;
@@ -1176,6 +1206,8 @@ module txenc_tb;
       end
       set_lines(4'hf, 4'hf);
       start = int'(cycle);
+      misses_before = misses;
+      beats_before = beats_taken;
       wait_staged(4'hf, c == 0 ? 4'hf : 4'h0, 60000);
       $display("full load D = %0d, I = %0d: first symbol staged %0d cycles after the enable", depth[c], block[c],
                int'(cycle) - start);
@@ -1238,6 +1270,9 @@ module txenc_tb;
         next_strobe = strobe_at + SYMBOL_PERIOD;
       end
       check_status(4'h0, 1'b0);
+      if (list_depth.size() > 0)
+        $display("full load D = %0d, I = %0d: done, %0d beats matched the model, %0d misses", depth[c], block[c],
+                 beats_taken - beats_before, misses - misses_before);
     end
     if (misses > 0)
       fail($sformatf("full load: %0d misses of staging, strobe time or symbol length", misses));
@@ -2445,6 +2480,7 @@ module txenc_tb;
   //--------------------------------------------------------------------------
   // Main sequence
   int watchdog_cycles = 300000;
+  string settings_file;
 
   initial begin
     #0.01;
@@ -2455,6 +2491,10 @@ module txenc_tb;
       watchdog_cycles = 400000;
     if (test_name == "interleaver" || test_name == "full_load")
       watchdog_cycles = 700000;
+    if (test_name == "full_load" && $value$plusargs("settings=%s", settings_file)) begin
+      read_settings(settings_file);
+      watchdog_cycles = 100000 + 250000 * list_depth.size();
+    end
     $display("txenc_tb: test %s seed %0d core period %0.3f ns, %0d tones a cycle", test_name, seed, core_period,
              TONES_PER_CYCLE);
 

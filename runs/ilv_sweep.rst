@@ -1,0 +1,227 @@
+Interleaver: full load over every legal setting
+===============================================
+
+The specification's throughput target has four lines of 8,192 tones at 15
+bits staged at every strobe, for every block length I and depth D that the
+interleaver accepts. Full load has been probed at 17 settings so far
+(runs/ilv_rates.rst, runs/ilv_review.rst). This run sweeps every legal
+setting in the RTL.
+
+Settings
+--------
+
+A setting is legal at full load when I is 1 to 255, D is 1 to 64, the two
+are coprime and the ring rule holds with S = 14,848 bytes:
+
+    (D - 1)(I - 1) + 64 + 14,848 <= 16,384
+
+That gives 3,239 settings, between 7 block lengths at D = 60 and 255 at
+D = 1. Each runs the load of test=full_load, with N = 252, R = 16,
+``pc_ready`` high, every line configured alike and enabled in one write, a
+framer that offers a beat of the next ready line in every cycle, and three
+symbols with strobes 2 and 3 one symbol period after the one before. A
+setting passes when every line has had the framer bytes of its whole next
+turn by strobes 2 and 3, no strobe is late, each symbol takes
+16,387 cycles with a strobe latency of at most 8, STATUS is clean, and every
+output beat matched the reference model.
+
+How it runs
+-----------
+
+``make ilv-sweep`` runs ``scripts/ilv_sweep.py``. The simulator builds the
+testbench once (about a second), and each run loads the tables and then
+works through a list of 20 settings, six runs at once
+(``ILV_SWEEP_THREADS``). test=full_load takes the list as ``+settings=FILE``,
+one "D I" pair a line, and goes through run_full_load's loop as it does for
+its own five settings, with one more line per setting::
+
+   full load D = 49, I = 3: done, 49152 beats matched the model, 0 misses
+
+Without ``+settings`` the run is unchanged. test=interleaver and the
+``+depth``/``+block`` probe printed the same lines, line for line, before and
+after the change, and sign-off's bench check passed all twelve runs
+(rtl_simulation_s 15.9 and 16.1 s in two runs, of 40 s).
+
+The script reads every line of every run. A setting fails when it misses a
+strobe or its run ends before the setting's last line. In that case the
+settings left in the list are run again in a new run. A run that times out,
+crashes, leaves a line unparsed or gives no verdict fails the check too. The
+results go to ``build/txenc/ilv_sweep/summary.csv``, one row a setting with
+both margins, the bytes short, the symbol length, the latency and the
+lowest ring rate of the three turns.
+
+Run time
+--------
+
+One run of three settings took 13 s on one thread, 2.9 s for the table
+load and 3.4 s a setting. Six runs of five and six settings at once took
+23 s. From these we estimated about 30 minutes for the whole sweep. It took
+38.6 minutes (2,315 s) in 162 runs, with other jobs keeping the machine's
+load average near 10.
+
+Results
+-------
+
+.. code-block:: text
+
+   ilv-sweep: 3239 settings in 38.6 min at 6 runs at once: 31 miss, 3208 pass
+
+3,208 settings were staged at every strobe. In all of them every symbol
+took 16,387 cycles with a strobe latency of 8, and in all 3,239 the 49,152
+beats of a setting matched the model.
+
+The 31 misses are I = 2 at every odd D from 3 to 63, the known limit of
+the write generator. A beat that reaches a third block is taken over two
+cycles, so the interleaver takes 2.00 bytes a cycle against the 2.72 of full
+load (runs/ilv_rates.rst). A line was short by up to 8,004 framer bytes at
+strobe 2 and 11,664 at strobe 3, and the turns that waited for bytes
+stretched symbols to 24,827 to 24,937 cycles. D = 1 with I = 2 is staged,
+since a plain byte order never splits a beat. No setting other than I = 2
+missed, so no RTL change follows.
+
+Smallest margins, in cycles from the last line's last byte to the strobe:
+
+=====  =====  ========  ========  ===================
+D      I      Strobe 2  Strobe 3  Lowest ring bytes
+                                  a cycle in a turn
+=====  =====  ========  ========  ===================
+49     3      151       1,702     2.89
+37     3      518       2,567     2.93
+38     3      519       2,563     2.93
+17     3      628       2,578     2.96
+16     3      660       2,553     2.96
+28     3      677       2,571     2.97
+35     3      772       2,488     2.98
+29     3      781       2,578     2.99
+5      3      832       2,589     3.00
+59     3      833       2,548     2.98
+31     3      835       2,571     2.99
+8      3      836       2,579     3.00
+34     3      836       2,546     2.99
+2      3      839       2,585     3.00
+4      3      839       2,582     3.00
+7      3      839       2,582     3.00
+10     3      841       2,582     3.00
+11     3      841       2,582     3.00
+13     3      843       2,583     3.00
+14     3      853       2,579     3.00
+=====  =====  ========  ========  ===================
+
+I = 3 holds the 42 smallest margins at D from 2 up (151 to 952 cycles).
+There a beat that reaches a third block also takes two cycles, so the take
+rate is at most 3.00 bytes a cycle. A probe of D = 5 and D = 49 at I = 3 (a
+module bound into ``txenc_ilv`` for the run, not kept) counted exactly 3.00
+bytes a cycle at D = 5, with S2 never held. At D = 49, a skewed depth, S2
+waited for queue room or a store slot in 1 to 5% of the cycles before the
+first strobe and in up to 10% during the turns, which gave 2.67 to 2.96
+bytes a cycle. Note that 151 cycles is under the 300 cycles after a line's
+last byte that the specification's staging rule sets for measuring the
+latency. The testbench requires every line's bytes by the strobe and the
+bytes of each line's first beat 200 cycles before it, and the latency was 8
+at every strobe of the sweep.
+
+From I = 4 up, the three smallest margins are settings that the review had
+named and that were probed before (runs/ilv_review.rst), as was D = 61 with
+I = 6 (runs/ilv_rates.rst). D = 43 with I = 21 and D = 35 with I = 34 had not
+been run:
+
+=====  =====  ========  ========
+D      I      Strobe 2  Strobe 3
+=====  =====  ========  ========
+43     11     912       1,961
+21     11     1,235     3,593
+53     11     1,512     3,499
+43     21     2,064     3,724
+61     6      2,141     3,906
+35     34     2,167     2,436
+=====  =====  ========  ========
+
+At I = 1 every depth kept at least 5,913 cycles.
+
+A margin can move by a few cycles with the setting's place in a run. Of the
+32 settings at D = 60 and 61, run again in lists of five or six, two changed
+by 5 and 8 cycles. The probes run alone gave the sweep's figures at D = 43,
+I = 11 and D = 49, I = 3.
+
+Bad inputs
+----------
+
+``make ilv-sweep-cases`` applies ``tests/cases/ilv_queue4_bad.patch`` (four
+write-queue entries and four take-store slots) to a copy of ``rtl/`` and
+sweeps D = 39 and 43 with I = 5, 7 and 11. The sweep failed, and the target
+passed:
+
+.. code-block:: text
+
+   ilv-sweep: miss: D = 39, I = 7: a line short by up to 1131 framer bytes at strobe 2 and 0 at strobe 3, symbols up to 16387 cycles, strobes up to 0 cycles late
+   ilv-sweep: FAIL: 1 of 6 settings not staged at every strobe or not finished, 0 run problems
+   ilv-sweep-cases: PASS: the sweep failed on the bad interleaver
+
+Line 3 was short by 1,131 bytes at strobe 2, as in the full-load run before
+the queues were deepened (runs/ilv_rates.rst). The other five settings
+passed on the bad copy, D = 43 with I = 11 by only 113 cycles.
+
+The path for a run that ends early was tried by hand on a copy of ``rtl/``
+with Rev B's RTL patch, which drops the idle cycle between lines that the
+Rev A testbench checks. Each setting ended at its first line switch with the
+bench's error, the script ran the rest of its list again in new runs, and it
+failed with all six settings in error. A time-out was forced by hand with
+a limit of 4 s on one setting. The run was stopped after its first symbol,
+the setting failed with the lines it had printed, and so did the check. An
+unparsed line was tried on the parser alone, not in a run.
+
+Where the review's model and the RTL part at D = 37, I = 5
+----------------------------------------------------------
+
+The review of the full-load change had a cycle model of the write merge and
+the queues, fed one beat a cycle in strict rotation over the four lines. It
+put the four lines at the same byte in the same cycle ("in step") and gave
+2.54 bytes a cycle at D = 37, I = 5, while the testbench staged that load
+with 3,157 cycles to spare. The model is not in this repository, and we ran
+it again below. We bound a probe into ``txenc_ilv`` for one run of that
+setting:
+
+.. code-block:: text
+
+   PROBE line 0 running at cycle 71853
+   PROBE line 1 running at cycle 71860
+   PROBE line 2 running at cycle 71867
+   PROBE line 3 running at cycle 71874
+   PROBE first 80 take lines 01010120120123012301230123012301230123...
+   PROBE window 1: 3.40 bytes a cycle, S2 held 150, ... line bytes 1688 0 -12 -20
+
+The write path is the one the model has, with two words a bank from one
+take, queue room counted without the same cycle's pop, and a store slot
+that must be free. The model leaves out reads and the RS encoder, but
+before the first strobe the probe found reads holding a bank in only 42
+bank-cycles, all in the first 1,000 cycles, and after those the RS encoder
+offered a beat in every cycle.
+
+The difference is the start. ``txenc_ilv_setup`` computes each line's P0 in
+turn on its one multiplier, so the lines start running 7 cycles apart, and
+the framer feeds only running lines. Line 2 then runs two beats and line 3
+four beats behind lines 0 and 1, and they keep that distance, because the
+rotation gives every line one beat a round. The lines are never in step.
+Given the RTL's offsets (16, 16, 8 and 0 bytes), the review's model gives
+3.41 bytes a cycle, where the probe counted 3.38 to 3.42 in every window of
+1,000 cycles before the first strobe. After the first strobe each ring frees
+at its own turn, and the lines drift thousands of bytes apart (line 0 was
+8,756 bytes ahead of the others 3,000 cycles later).
+
+So the 2.54 bytes a cycle stand for four lines exactly in step, which this
+block reaches only with a framer that holds back the first lines' beats
+until all four run. That would slow only the first fill, which has no
+deadline, since the first strobe waits for staging. Whether the lines can
+fall back in step in later symbols was not checked.
+
+Not run
+-------
+
+- Only the load above: four lines configured alike, enabled together, N = 252
+  and R = 16, the bench's framer order, ``pc_ready`` high and seed 1. Mixed
+  settings across the lines, other framer orders and other code rates were
+  not swept.
+- Three symbols a setting, so margins at strobes 2 and 3 only.
+- The RTL only, no netlist.
+- The sweep is not in CI or ``make signoff``, and it fails while I = 2 stays
+  an open limit.
