@@ -271,6 +271,15 @@ area at 105% of what detailed routing can fill, and setup at global routing
 fell to +0.61 ns (+0.71 ns in run 2). It is the lowest overflow so far, but
 it moves every macro and was taken no further than global routing.
 
+Where the units sit explains S2's share. In the release layout the median
+cell of ``u_ilv.u_pack`` lies at (239, 699) um, in S1's west end, while
+the banks' capture registers it reads lie in S2 at x = 470 to 1,900 um and
+the bit extractor it feeds at the east end of S1 (x = 4,049 um). The write
+merge sits in S2's west half (x = 370 to 1,060 um), so its writes to banks 1
+and 3 cross the mouth, and ``u_bist`` sits in the north strip above the first
+channel (x = 1,360 um), so its bus to the banks comes down that channel.
+Those placements follow from the netlist's pull and were not constrained.
+
 What is left needs less demand where the hot spots are. The west column's
 share comes from the RS encoder's eight constant maps of 32 feedback bits to
 128 remainder bits, selected by R, packed into a column about 330 um wide,
