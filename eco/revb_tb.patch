@@ -12,7 +12,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    // One precoder beat, laid out as the pc_* ports
    typedef struct packed {
      logic [1:0] line;
-@@ -303,6 +307,8 @@
+@@ -309,6 +313,8 @@
      bit plane[LINES];
      bit enabled[LINES];
      bit held[LINES];
@@ -21,7 +21,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      logic [LINES-1:0] flipped;
      int symbols;
      string error;
-@@ -324,6 +330,8 @@
+@@ -330,6 +336,8 @@
          plane[l] = 0;
          enabled[l] = 0;
          held[l] = 0;
@@ -30,7 +30,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
          lines[l].configure(252, 16, 1, 1, 8192);
          lines[l].restart();
        end
-@@ -335,6 +343,24 @@
+@@ -341,6 +349,24 @@
        enabled[l] = value;
      endfunction
  
@@ -55,7 +55,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      // Table writes as txenc_regs delivers them
      function void table_write(int l, bit sel, int index, logic [31:0] data);
        if (!sel) begin
-@@ -350,14 +376,19 @@
+@@ -356,14 +382,19 @@
  
      // Symbol strobe with the sequencer idle: expected beats of every enabled line.
      // A skipped line keeps its sync flag until a strobe that it does not skip.
@@ -77,7 +77,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
          if (swapped[l])
            plane[l] = !plane[l];
        end
-@@ -455,7 +486,7 @@
+@@ -471,7 +502,7 @@
  
      // Framer bytes a line needs before its next turn has every bit in the ring
      function int staged_bytes(int l, bit flip);
@@ -117,7 +117,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    end
  
    initial begin
-@@ -280,6 +287,9 @@
+@@ -296,6 +303,9 @@
        tbl_dirty = 1'b1;
      end else if (addr == REG_PEND) begin
        pend_shadow = pend_shadow | data[3:0];
@@ -127,7 +127,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      end
    endfunction
  
-@@ -373,6 +383,8 @@
+@@ -389,6 +399,8 @@
    bit report_staging = 1'b0;
    bit last_taken = 1'b0;
    int boundary_stalls = 0;
@@ -136,7 +136,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
  
    function automatic beat_t port_beat();
      beat_t b;
-@@ -527,8 +539,19 @@
+@@ -543,8 +555,19 @@
        fail($sformatf("pc_valid high in the cycle after pc_last of line %0d was taken (line %0d first %0b)",
                       hold_beat.line, pc_line, pc_first));
  
@@ -156,7 +156,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        take_beat(now);
        last_take_cycle = int'(cycle);
        beats_taken++;
-@@ -832,7 +855,10 @@
+@@ -848,7 +871,10 @@
      end
    endfunction
  
@@ -168,7 +168,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    task automatic load_counts(int l, int tones);
      apb_post(REG_TBL_ADDR, 32'((l << 13) | (1 << 12)));
      for (int i = 0; i < (tones + 7) / 8; i++) begin
-@@ -841,6 +867,8 @@
+@@ -857,6 +883,8 @@
          data[4 * j +: 4] = count_buffer[8 * i + j];
        apb_post(REG_TBL_DATA, data);
      end
@@ -177,7 +177,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    endtask
  
    task automatic load_line(int l, int n, int r, int block, int depth, int tones, int kind);
-@@ -934,6 +962,8 @@
+@@ -955,6 +983,8 @@
      expected_status = '0;
      expected_status[3:0] = frame_err;
      for (int l = 0; l < 4; l++)
@@ -186,7 +186,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        expected_status[8 + l] = model.plane[l];
      expected_status[12] = overrun;
      expected_status[19:16] = skip_shadow;
-@@ -1251,6 +1281,8 @@
+@@ -1472,6 +1502,8 @@
        apb_post(REG_TBL_ADDR, 32'((1 << 12)));
        apb_post(REG_TBL_DATA, {count_buffer[7], count_buffer[6], count_buffer[5], count_buffer[4],
                                count_buffer[3], count_buffer[2], count_buffer[1], count_buffer[0]});
@@ -195,7 +195,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        apb_flush();
      end
  
-@@ -1752,6 +1784,12 @@
+@@ -2287,6 +2319,12 @@
          model.plane[l] = 1'b1;
        strobe(4'hf);
      end
@@ -208,7 +208,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      apb_expect(REG_CTRL, 32'hf, 32'h0, "CTRL after reset");
      apb_expect(REG_TBL_ADDR, 32'h7fff, 32'h0, "TBL_ADDR after reset");
      apb_expect(lcfg(1, LCFG_RS), 32'h1fff, 32'h10fc, "LCFG_RS after reset");
-@@ -2278,6 +2316,318 @@
+@@ -2990,6 +3028,318 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -526,8 +526,8 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
 +  //--------------------------------------------------------------------------
    // Main sequence
    int watchdog_cycles = 300000;
- 
-@@ -2327,6 +2677,18 @@
+   string settings_file;
+@@ -3052,6 +3402,18 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -543,6 +543,6 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
 +      $display("line switches checked for no idle cycle: %0d", line_switches);
 +    end
 +
-     wait_symbol_done();
-     wait_cycles(20);
-     if (model.expected.size() != 0)
+     // last in its run, since the RTL fails it
+     if (test_name == "starved_line")
+       run_restart_beside_dry_line();

@@ -112,6 +112,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `grt_hot_spots`_ 11      uncommitted  global route         +0.67     0.00       +0.15     9,290     7.325       --   68,264 (62,153)
 `grt_hot_spots`_ 12      uncommitted  global route         +0.61     0.00       +0.15     249       7.323       --   68,264 (62,153)
 `ilv_sweep`_             uncommitted  sweep, I = 2 misses  --        --         --        --        --          --   68,264 (62,153)
+`reset_overlap`_         uncommitted  bench (failed)       --        --         --        --        --          --   --
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -149,3 +150,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _trellis_termination: trellis_termination.rst
 .. _release_1_0: release_1_0.rst
 .. _ilv_sweep: ilv_sweep.rst
+.. _reset_overlap: reset_overlap.rst

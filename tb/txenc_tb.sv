@@ -214,6 +214,7 @@ module txenc_tb;
   logic [31:0] apb_result_data[int];
   bit apb_result_error[int];
   bit apb_done[int];
+  real apb_done_at[int];
 
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -237,6 +238,7 @@ module txenc_tb;
             fail($sformatf("APB %s at %03h: pslverr %0b, expected %0d", access_name(apb_current.write),
                            apb_current.addr, apb_pslverr, apb_current.expect_error));
           apb_done[apb_current.ticket] = 1'b1;
+          apb_done_at[apb_current.ticket] = $realtime;
           apb_phase = 0;
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
@@ -259,6 +261,20 @@ module txenc_tb;
         apb_pwdata <= apb_current.write ? apb_current.data : 32'h0;
         apb_phase = 1;
       end
+    end
+  end
+
+  // The requester drops its access when apb_rst_n falls, also in a pulse
+  // that no apb_clk edge sees, so that the access cannot complete after it
+  always @(negedge apb_rst_n) begin
+    if (apb_phase != 0) begin
+      apb_result_error[apb_current.ticket] = 1'b1;
+      apb_result_data[apb_current.ticket] = '0;
+      apb_done[apb_current.ticket] = 1'b1;
+      apb_done_at[apb_current.ticket] = $realtime;
+      apb_phase = 0;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
     end
   end
 
@@ -850,12 +866,8 @@ module txenc_tb;
     load_counts(l, tones);
   endtask
 
-  task automatic core_reset_pulse(int length);
-    next_cycle();
-    apb_cancel();
-    core_rst_n = 1'b0;
-    hold_waive_until = int'(cycle) + length + 4;
-    wait_cycles(1);
+  // Bench side of a core reset: no beat expected, registers and streams from reset
+  function automatic void core_reset_state();
     model.expected.delete();
     await_symbol = -1;
     model.core_reset();
@@ -872,6 +884,15 @@ module txenc_tb;
     tbl_line = 0;
     pend_shadow = '0;
     tbl_dirty = 1'b0;
+  endfunction
+
+  task automatic core_reset_pulse(int length);
+    next_cycle();
+    apb_cancel();
+    core_rst_n = 1'b0;
+    hold_waive_until = int'(cycle) + length + 4;
+    wait_cycles(1);
+    core_reset_state();
     wait_cycles(length - 1);
   endtask
 
@@ -1689,6 +1710,7 @@ module txenc_tb;
   endtask
 
   task automatic sweep_core_reset();
+    real fall_at;
     int late_max = 0;
     int reads_refused = 0;
     for (int step = 0; step < SWEEP_STEPS; step++) begin
@@ -1725,6 +1747,7 @@ module txenc_tb;
       // stepped phase against apb_clk
       #(APB_PERIOD * step / SWEEP_STEPS);
       core_rst_n = 1'b0;
+      fall_at = $realtime;
       apb_cancel();
       model.core_reset();
       wait_cycles(1 + int'(rnd(4) % 8));
@@ -1756,9 +1779,18 @@ module txenc_tb;
           fail($sformatf("core reset step %0d: a read served across the reset returned %08h", step,
                          apb_result_data[read_ticket]));
       end
-      apb_expect(REG_TBL_ADDR, 32'h7fff, apb_result_error[ticket] ? 32'h0 : marker,
-                 $sformatf("TBL_ADDR after a write %s in the first cycle after core reset",
-                           outcome(apb_result_error[ticket])));
+      // A write that completes within 3 apb_clk cycles of the fall may be lost,
+      // and after a shorter reset that is also the first cycle after it
+      if (!apb_result_error[ticket] && apb_done_at[ticket] - fall_at <= 3.0 * APB_PERIOD) begin
+        apb_read(REG_TBL_ADDR, data);
+        if ((data & 32'h7fff) !== marker && (data & 32'h7fff) !== 32'h0)
+          fail($sformatf("core reset step %0d: TBL_ADDR reads %08h after a write of %08h served within 3 apb_clk cycles of the reset",
+                         step, data, marker));
+      end else begin
+        apb_expect(REG_TBL_ADDR, 32'h7fff, apb_result_error[ticket] ? 32'h0 : marker,
+                   $sformatf("TBL_ADDR after a write %s in the first cycle after core reset",
+                             outcome(apb_result_error[ticket])));
+      end
       model_apply(late);
       sweep_burst.delete();
       sweep_check_prefix(0, 0, $sformatf("core reset step %0d", step));
@@ -1868,6 +1900,302 @@ module txenc_tb;
              pulses, edges, reads_refused);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Overlapping resets in mid-traffic
+  // The two resets fall and rise in one of five orders, named here by the reset
+  // that falls first (F) and the other (S): S falls while F is low and F rises
+  // first (order 0), S rises first (1), both rise together (2), F rises as S
+  // falls (3), or F has risen shortly before S falls (4). Each order runs at
+  // three sets of gaps, in fractions of a cycle of the reset's own clock, and
+  // F's fall is stepped against its clock. The resets meet a symbol in progress
+  // and a burst of posted writes, some of them LCFG writes that the enabled
+  // lines ignore, so that any write replayed after the core reset shows in a
+  // register. An access starts in the first apb_clk cycle after each release
+  // that finds APB out of reset. After the last release the crossing must take
+  // a waiting write within its bound, every register must read its reset value,
+  // and traffic resumes against the model.
+  localparam int OVERLAP_TRIES = 15;
+  localparam int OVERLAP_ORDERS = 5;
+
+  // Accesses in APB's first cycle with the core in reset end with pslverr by
+  // this apb_clk edge: the release passes the synchronizer at the second or
+  // third edge, the answer register is set at the next and the transfer
+  // completes at the one after.
+  localparam int REFUSAL_EDGES = 5;
+
+  typedef struct {
+    real at;
+    int kind;
+  } reset_edge_t;
+
+  int overlap_open_max[3] = '{0, 0, 0};
+  real overlap_margin_min = 1.0e9;
+  int overlap_refused = 0;
+  int overlap_refusal_max = 0;
+
+  function automatic string first_reset(bit core_first);
+    if (core_first)
+      return "core";
+    return "APB";
+  endfunction
+
+  function automatic real gap_of(int variant, real a, real b, real c);
+    if (variant == 0)
+      return a;
+    if (variant == 1)
+      return b;
+    return c;
+  endfunction
+
+  // A reset edge 0.1 ns away from every clock edge, where the order of events
+  // within one time step would decide the outcome
+  function automatic real off_clock_edges(real at);
+    real core_half;
+    real apb_half;
+    core_half = core_period / 2.0;
+    apb_half = APB_PERIOD / 2.0;
+    for (int i = 0; i < 20; i++) begin
+      real core_phase;
+      real apb_phase_ns;
+      core_phase = (at - core_rise_at) - core_half * $floor((at - core_rise_at) / core_half);
+      apb_phase_ns = (at - apb_rise_at) - apb_half * $floor((at - apb_rise_at) / apb_half);
+      if (core_phase > 0.1 && core_half - core_phase > 0.1 && apb_phase_ns > 0.1 && apb_half - apb_phase_ns > 0.1)
+        return at;
+      at += 0.07;
+    end
+    return at;
+  endfunction
+
+  // 0: core falls, 1: core rises, 2: APB falls, 3: APB rises
+  task automatic apply_reset_edge(int kind);
+    case (kind)
+      0: begin
+        core_rst_n = 1'b0;
+        hold_waive_until = int'(cycle) + 4;
+        core_reset_state();
+      end
+      1: core_rst_n = 1'b1;
+      2: begin
+        apb_rst_n = 1'b0;
+        apb_cancel();
+      end
+      default: apb_rst_n = 1'b1;
+    endcase
+  endtask
+
+  // Posted writes in flight when the resets come
+  task automatic overlap_burst(int index);
+    int l;
+    l = index % 4;
+    void'(apb_push(1'b1, REG_TBL_ADDR, 32'((l << 13) | (1 << 12) | (index * 5 % 32)), -1));
+    repeat (3)
+      void'(apb_push(1'b1, REG_TBL_DATA, rnd(4), -1));
+    repeat (6) begin
+      sweep_write_t w;
+      w = sweep_pick();
+      void'(apb_push(1'b1, sweep_addr(w.reg_index), sweep_value(w), -1));
+    end
+    void'(apb_push(1'b1, REG_PEND, 32'hf, -1));
+    void'(apb_push(1'b1, REG_STATUS, 32'h000f_000f, -1));
+  endtask
+
+  task automatic overlap_try(int index, bit core_first);
+    int order;
+    int variant;
+    int watch_line;
+    int turn_base;
+    int ticket;
+    int refused_ticket;
+    int served;
+    int edges;
+    int last_kind;
+    real first_period;
+    real second_period;
+    real fall_first;
+    real fall_second;
+    real rise_first;
+    real rise_second;
+    real shift;
+    real core_fall_at;
+    real core_release_at;
+    real apb_release_at;
+    real last_release;
+    real push_edge;
+    real bound;
+    reset_edge_t edge_list[4];
+    logic [31:0] marker;
+
+    order = index % OVERLAP_ORDERS;
+    variant = (index / OVERLAP_ORDERS) % 3;
+    watch_line = index % 4;
+
+    // A whole symbol, then the resets in the turn of the watched line. A strobe
+    // in that turn sets STROBE_OVERRUN, which the core reset must clear.
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    turn_base = first_beats[watch_line];
+    strobe(4'h0);
+    while (first_beats[watch_line] == turn_base)
+      next_cycle();
+    strobe(4'h0, 1'b1);
+    wait_cycles(index % 11);
+    overlap_burst(index);
+    repeat (int'(rnd(4) % 20))
+      @(negedge apb_clk);
+
+    // edge times of this order and variant
+    first_period = core_first ? core_period : APB_PERIOD;
+    second_period = core_first ? APB_PERIOD : core_period;
+    fall_first = $realtime + first_period * real'((index * 7) % 15) / 15.0 + 0.5;
+    case (order)
+      0: begin
+        fall_second = fall_first + second_period * gap_of(variant, 0.4, 2.6, 7.3);
+        rise_first = fall_second + first_period * gap_of(variant, 3.3, 0.6, 12.7);
+        rise_second = rise_first + second_period * gap_of(variant, 0.7, 9.4, 12.2);
+      end
+      1: begin
+        fall_second = fall_first + second_period * gap_of(variant, 1.7, 0.3, 5.1);
+        rise_second = fall_second + second_period * gap_of(variant, 1.3, 2.4, 8.6);
+        rise_first = rise_second + first_period * gap_of(variant, 0.4, 6.2, 11.1);
+      end
+      2: begin
+        fall_second = fall_first + second_period * gap_of(variant, 0.9, 3.2, 6.5);
+        rise_first = fall_second + second_period * gap_of(variant, 1.6, 4.1, 10.3);
+        rise_second = rise_first;
+      end
+      3: begin
+        fall_second = fall_first + first_period * gap_of(variant, 2.2, 5.5, 1.3);
+        rise_first = fall_second;
+        rise_second = fall_second + second_period * gap_of(variant, 1.4, 3.7, 9.9);
+      end
+      default: begin
+        rise_first = fall_first + first_period * gap_of(variant, 1.5, 3.8, 6.4);
+        fall_second = rise_first + second_period * gap_of(variant, 0.3, 1.4, 2.8);
+        rise_second = fall_second + second_period * gap_of(variant, 2.5, 1.6, 5.3);
+      end
+    endcase
+    edge_list[0] = '{fall_first, core_first ? 0 : 2};
+    edge_list[1] = '{fall_second, core_first ? 2 : 0};
+    edge_list[2] = '{rise_first, core_first ? 1 : 3};
+    edge_list[3] = '{rise_second, core_first ? 3 : 1};
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 3 - i; j++)
+        if (edge_list[j].at > edge_list[j + 1].at) begin
+          reset_edge_t swap;
+          swap = edge_list[j];
+          edge_list[j] = edge_list[j + 1];
+          edge_list[j + 1] = swap;
+        end
+
+    // Edges in time order. Edges at one instant stay together. After a release
+    // that finds APB out of reset, a write to TBL_ADDR starts in the next
+    // apb_clk cycle.
+    shift = 0.0;
+    refused_ticket = -1;
+    ticket = -1;
+    marker = 32'(((index * 613 + 341) & 32'h7fff) | 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      real at;
+      if (i > 0 && edge_list[i].at == edge_list[i - 1].at) begin
+        at = edge_list[i - 1].at;
+      end else begin
+        at = off_clock_edges(edge_list[i].at + shift);
+        shift = at - edge_list[i].at;
+      end
+      edge_list[i].at = at;
+      if (at > $realtime)
+        #(at - $realtime);
+      apply_reset_edge(edge_list[i].kind);
+      if (edge_list[i].kind == 0)
+        core_fall_at = at;
+      if (edge_list[i].kind == 1)
+        core_release_at = at;
+      if (edge_list[i].kind == 3)
+        apb_release_at = at;
+      if ((i == 3 || edge_list[i + 1].at != at) && (edge_list[i].kind == 1 || edge_list[i].kind == 3)
+          && apb_rst_n) begin
+        ticket = apb_push(1'b1, REG_TBL_ADDR, marker, -1);
+        if (!core_rst_n && at - core_fall_at > 4.0 * APB_PERIOD
+            && (core_first ? rise_first : rise_second) + shift - at > 6.0 * APB_PERIOD)
+          refused_ticket = ticket;
+      end
+    end
+    last_release = edge_list[3].at;
+    last_kind = core_release_at == apb_release_at ? 2 : core_release_at > apb_release_at ? 0 : 1;
+
+    // the access in APB's first cycle while the core was still in reset
+    if (refused_ticket >= 0) begin
+      apb_wait_for(refused_ticket);
+      edges = int'($floor((apb_done_at[refused_ticket] - apb_release_at) / APB_PERIOD)) + 1;
+      if (!apb_result_error[refused_ticket])
+        fail($sformatf("overlap try %0d: an access in the first cycle after APB's release, with the core in reset, was served",
+                       index));
+      if (edges > REFUSAL_EDGES)
+        fail($sformatf("overlap try %0d: an access in the first cycle after APB's release, with the core in reset, ended at apb_clk edge %0d, expected by %0d",
+                       index, edges, REFUSAL_EDGES));
+      overlap_refused++;
+      if (edges > overlap_refusal_max)
+        overlap_refusal_max = edges;
+    end
+
+    // the write after the last release, again until served
+    served = -1;
+    for (int attempt = 0; attempt < 40 && served < 0; attempt++) begin
+      apb_wait_for(ticket);
+      if (apb_result_error[ticket])
+        ticket = apb_push(1'b1, REG_TBL_ADDR, marker, -1);
+      else
+        served = ticket;
+    end
+    if (served < 0)
+      fail($sformatf("overlap try %0d: no write served in 40 accesses after the last release", index));
+
+    // The edge that takes the write raises pready, one cycle before the
+    // transfer completes. Its bound counts the core's sequence from the core's
+    // release (15 core_clk and 14 apb_clk cycles), and from APB's release the
+    // part that waits on the APB half (its release and held, 6 apb_clk cycles,
+    // then the rest of the sequence, 9 core_clk and 8 apb_clk cycles).
+    push_edge = apb_done_at[served] - APB_PERIOD;
+    bound = core_release_at + 15.0 * core_period + 14.0 * APB_PERIOD;
+    if (apb_release_at + 9.0 * core_period + 14.0 * APB_PERIOD > bound)
+      bound = apb_release_at + 9.0 * core_period + 14.0 * APB_PERIOD;
+    edges = int'($floor((push_edge - last_release) / APB_PERIOD)) + 1;
+    if (edges > overlap_open_max[last_kind])
+      overlap_open_max[last_kind] = edges;
+    if (bound - push_edge < overlap_margin_min)
+      overlap_margin_min = bound - push_edge;
+    $display("overlap try %0d, %s first, order %0d: core low %0.2f to %0.2f ns, APB low to %0.2f ns, write taken at apb_clk edge %0d after the last release, %0.1f ns inside the bound",
+             index, first_reset(core_first), order, core_fall_at, core_release_at, apb_release_at, edges, bound - push_edge);
+    if (push_edge > bound)
+      fail($sformatf("overlap try %0d: the crossing took the first write %0.2f ns after the last release, %0.2f ns past its bound",
+                     index, push_edge - last_release, push_edge - bound));
+
+    // registers from reset, no write of the burst replayed, reads served
+    apb_expect(REG_TBL_ADDR, 32'h7fff, marker, "TBL_ADDR written after the overlapping resets");
+    apb_expect(REG_CTRL, 32'hf, 32'h0, "CTRL after the overlapping resets");
+    check_status(4'h0, 1'b0);
+    sweep_burst.delete();
+    sweep_check_prefix(0, 0, $sformatf("overlap try %0d", index));
+  endtask
+
+  task automatic overlap_sweep(bit core_first, int n[4], int r[4], int block[4], int depth[4], int tones);
+    for (int index = 0; index < OVERLAP_TRIES; index++) begin
+      overlap_try(index, core_first);
+      for (int l = 0; l < 4; l++)
+        config_line(l, n[l], r[l], block[l], depth[l], tones);
+      apb_flush();
+      set_lines(4'hf, 4'hf);
+    end
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    apb_write(REG_TBL_ADDR, 32'h0);
+    $display("overlapping resets, %s first: %0d tries, crossing open at apb_clk edge %0d after the core's last release, %0d after APB's, %0d after both, at least %0.1f ns inside the bound; refusals in APB's first cycle with the core in reset: %0d, by edge %0d",
+             first_reset(core_first), OVERLAP_TRIES, overlap_open_max[0], overlap_open_max[1], overlap_open_max[2],
+             overlap_margin_min, overlap_refused, overlap_refusal_max);
+  endtask
+
   // Core reset alone in mid-traffic, during a table load
   task automatic run_core_reset();
     logic [31:0] data;
@@ -1875,6 +2203,10 @@ module txenc_tb;
     int ticket_write;
     int turn_base;
     int n_after[4] = '{240, 234, 228, 222};
+    int n[4] = '{252, 236, 220, 204};
+    int r[4] = '{16, 12, 8, 4};
+    int block[4] = '{1, 3, 5, 7};
+    int depth[4] = '{1, 2, 3, 4};
     sweep_core_reset();
     sweep_short_core_reset();
     feed_mode = FEED_HONOUR;
@@ -1883,7 +2215,7 @@ module txenc_tb;
 
     // plane 0 ends up active with known counts on every line
     for (int l = 0; l < 4; l++)
-      load_line(l, 252 - 16 * l, 16 - 4 * l, 1 + 2 * l, 1 + l, 256, COUNTS_MIXED);
+      load_line(l, n[l], r[l], block[l], depth[l], 256, COUNTS_MIXED);
     apb_flush();
     set_lines(4'hf, 4'hf);
     strobe(4'hf);
@@ -1894,6 +2226,9 @@ module txenc_tb;
     apb_flush();
     strobe(4'hf);
     wait_symbol_done();
+
+    // the core reset first, then APB's, in mid-traffic
+    overlap_sweep(1'b1, n, r, block, depth, 256);
 
     // a pending load and a symbol in progress when the reset comes
     for (int l = 0; l < 4; l++) begin
@@ -1986,6 +2321,17 @@ module txenc_tb;
     apb_flush();
     set_lines(4'hf, 4'hf);
     strobe(4'hf);
+
+    // APB's reset first, then the core's, in mid-traffic. Plane 0, which every
+    // core reset makes active, is loaded and made active first, so that the
+    // count writes of the bursts go to plane 1.
+    for (int l = 0; l < 4; l++) begin
+      fill_counts(512, COUNTS_MIXED);
+      load_counts(l, 512);
+    end
+    apb_flush();
+    strobe(4'hf);
+    overlap_sweep(1'b0, '{200, 200, 200, 200}, '{8, 8, 8, 8}, '{7, 7, 7, 7}, '{1, 2, 3, 4}, 512);
 
     // reset in the middle of the pending loads of lines 1 and 2
     wait_idle();
@@ -2475,6 +2821,172 @@ module txenc_tb;
     strobe(4'h0);
     wait_symbol_done();
     check_status(4'h0, 1'b0);
+    run_skip_cases();
+  endtask
+
+  // Lines in mask start again from their enable with the framer data of exactly
+  // one symbol, which the next strobe uses up. Their bytes must reach the ring
+  // unchanged (R = 0, I = D = 1), and their tables must leave fewer bits than a
+  // beat takes after the symbol but the largest take before its last beat, so
+  // that the turn ends and the window is then dry.
+  task automatic run_dry(logic [3:0] mask, logic [3:0] sync);
+    logic [3:0] others;
+    longint bits;
+    int chunks;
+    int last;
+    bit p;
+    others = '0;
+    for (int l = 0; l < 4; l++)
+      others[l] = model.enabled[l] && !mask[l];
+    set_lines(others, others);
+    for (int l = 0; l < 4; l++) begin
+      if (!mask[l])
+        continue;
+      if (model.lines[l].r != 0 || model.lines[l].block != 1 || model.lines[l].depth != 1)
+        fail($sformatf("bench: line %0d needs R = 0 and I = D = 1 to run dry", l));
+      p = model.plane[l] ^ sync[l];
+      bits = model.symbol_bits(l, p);
+      chunks = int'((bits + 63) / 64);
+      last = 0;
+      for (int m = model.lines[l].tones / 2 - PAIRS_PER_CYCLE; m < model.lines[l].tones / 2; m++)
+        last += model.lines[l].pair_coded(p, m) ? model.lines[l].counts[p][2 * m] + model.lines[l].counts[p][2 * m + 1] - 3
+                                                : model.lines[l].counts[p][2 * m] + model.lines[l].counts[p][2 * m + 1];
+      if (64 * chunks - bits >= PAIRS_PER_CYCLE * 29 || 64 * chunks - bits + last < PAIRS_PER_CYCLE * 29)
+        fail($sformatf("bench: line %0d's table leaves %0d bits after its symbol and %0d before its last beat",
+                       l, 64 * chunks - bits, 64 * chunks - bits + last));
+      feed_limit[l] = 8 * chunks;
+    end
+    set_lines(others | mask, others | mask);
+    for (int l = 0; l < 4; l++)
+      while (mask[l] && sent[l] < feed_limit[l])
+        next_cycle();
+    strobe(sync);
+    wait_symbol_done();
+  endtask
+
+  // New order and 15-bit counts for a disabled line, with R = 0 and no
+  // interleaving so that it can run dry
+  task automatic reload_dry_table(int l, int tones);
+    config_line(l, 120, 0, 1, 1, tones);
+    load_order(l, tones, 1);
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = i < tones ? 4'd15 : 4'd0;
+    load_counts(l, tones);
+  endtask
+
+  // Lines 3 and then 2 run dry, skips follow at consecutive strobes, and both
+  // are skipped at one strobe. Line 2 is reconfigured while line 3 is skipped,
+  // first with its LCFG writes and then with its table writes in flight, and
+  // its own flag flips its plane while it is still disabled. Each dry line
+  // holds a flag over strobes without one and runs with its swap once fed,
+  // line 2 first. The dry lines are the last ones, because a dry line ahead of
+  // a line that must refill between symbols keeps that line from its chunks
+  // (run_restart_beside_dry_line).
+  task automatic run_skip_cases();
+    wait_idle();
+    set_lines(4'b0111, 4'b0111);
+    reload_dry_table(3, 70);
+    apb_write(REG_PEND, 32'h8);
+    apb_flush();
+    run_dry(4'h8, 4'h8);
+    check_status(4'h0, 1'b0);
+
+    // line 3 skipped with its flag while line 2's LCFG writes are in flight
+    fill_counts(70, COUNTS_MIXED);
+    load_counts(3, 70);
+    apb_write(REG_PEND, 32'h8);
+    apb_flush();
+    set_lines(4'b1011, 4'b1011);
+    starve_mask = 4'h8;
+    config_line(2, 120, 0, 1, 1, 74);
+    strobe(4'b1000);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    // skipped again, with line 2's order and counts in flight
+    load_order(2, 74, 1);
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = i < 74 ? 4'd15 : 4'd0;
+    load_counts(2, 74);
+    apb_post(REG_PEND, 32'h4);
+    strobe(4'h0);
+    wait_symbol_done();
+    apb_flush();
+    check_status(4'h0, 1'b0);
+
+    // line 2's flag flips its plane while it is disabled
+    strobe(4'b0100);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    // line 2 back on its new table, and dry after it
+    run_dry(4'h4, 4'h0);
+    check_status(4'h0, 1'b0);
+
+    // lines 2 and 3 skipped at one strobe, line 2 with a new flag, line 0 swapping
+    fill_counts(66, COUNTS_MIXED);
+    load_counts(0, 66);
+    fill_counts(74, COUNTS_MIXED);
+    load_counts(2, 74);
+    apb_write(REG_PEND, 32'h5);
+    apb_flush();
+    starve_mask = 4'hc;
+    strobe(4'b0101);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    // line 2 fed again runs with its held swap, line 3 is still skipped
+    starve_mask = 4'h8;
+    feed_limit[2] = -1;
+    wait_staged(4'h4, 4'h4, 20000);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    // then line 3
+    starve_mask = 4'h0;
+    feed_limit[3] = -1;
+    wait_staged(4'h8, 4'h8, 20000);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    apb_write(REG_STATUS, 32'h000f_0000);
+    skip_shadow = '0;
+    check_status(4'h0, 1'b0);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+  endtask
+
+  // Line 3 starts again while line 0 is dry and the sequencer idle. With its
+  // symbol's framer bytes in for 300 cycles the line is staged, and its window
+  // should have been refilled between symbols, so it must run at the strobe.
+  task automatic run_restart_beside_dry_line();
+    logic [31:0] data;
+    wait_idle();
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = i < 66 ? 4'd15 : 4'd0;
+    load_counts(0, 66);
+    apb_write(REG_PEND, 32'h1);
+    apb_flush();
+    run_dry(4'h1, 4'h1);
+    set_lines(4'b0111, 4'b0111);
+    set_lines(4'hf, 4'hf);
+    starve_mask = 4'h1;
+    wait_staged(4'h8, 4'h0, 20000);
+    strobe(4'h0);
+    wait_cycles(4);
+    apb_read(REG_STATUS, data);
+    if (data[19])
+      fail($sformatf("line 3 was skipped at cycle %0d, although its symbol's framer bytes had been in for 300 cycles, with line 0 dry",
+                     strobe_at));
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    starve_mask = 4'h0;
+    feed_limit[0] = -1;
   endtask
 
   //--------------------------------------------------------------------------
@@ -2539,6 +3051,10 @@ module txenc_tb;
       "starved_line": run_starved_line();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // last in its run, since the RTL fails it
+    if (test_name == "starved_line")
+      run_restart_beside_dry_line();
 
     wait_symbol_done();
     wait_cycles(20);
