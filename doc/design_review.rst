@@ -463,34 +463,3 @@ one-line rates and full-load margins to within 1%.
        settings found 912 cycles at D = 43, I = 11, which now runs in
        test=interleaver.
      - test=interleaver, full load at D = 43, I = 11; runs/ilv_review.rst.
-
-Testbench findings after release 1.0
-====================================
-
-Finding 24 came from the testbench, not from a review. Cases added to
-test=starved_line after release 1.0, to skip lines in more ways than the one
-directed run of finding 13, failed on the RTL of both revisions.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 30 8 30 28
-
-   * - No.
-     - Failing case
-     - Severity
-     - Fix
-     - Covering test or run
-   * - 24
-     - A line without data could still stop another line. The bit
-       extractor granted the chunk transfer to the first line with queue
-       room, counted from the line in turn, without asking whether it
-       offered a chunk. While the sequencer was idle that was line 0, so an
-       enabled line 0 whose framer had stopped took every grant, and a line
-       that had to fill its window between symbols was skipped at every
-       strobe (five in a row in a probe with only lines 0 and 3 enabled).
-     - high
-     - The grant goes to the first line, counted from the line in turn,
-       that has queue room and offers a chunk.
-     - test=starved_line, last case: line 0 dry, line 3 enabled again and
-       staged, must run at the next strobe. Failed before the fix on both
-       revisions, passes (runs/reset_overlap.rst).

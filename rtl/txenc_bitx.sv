@@ -70,10 +70,7 @@ module txenc_bitx
 
   // Chunk transfer from the interleaver
   // ck_ready comes from a register and grants one line a cycle, the line in
-  // turn first, among the lines that offer a chunk. A line with room but no
-  // chunk, such as an enabled line that the framer leaves dry, must not hold
-  // the grant, or the lines after it get no chunks while the sequencer is
-  // idle. A granted chunk crosses in two register stages, the transit
+  // turn first. A granted chunk crosses in two register stages, the transit
   // register and then the line's queue of three, which keeps one chunk a cycle
   // for the line in turn and the first chunks of the other lines at hand.
   localparam int QUEUE_DEPTH = 3;
@@ -123,7 +120,7 @@ module txenc_bitx
     grant_line_next = grant_line;
     for (int p = LINES - 1; p >= 0; p--) begin
       line = active_line + LINE_W'(p);
-      if (room[line] && ck_valid[line]) begin
+      if (room[line]) begin
         grant_next = '0;
         grant_next[line] = 1'b1;
         grant_line_next = line;

@@ -6,9 +6,9 @@ crossing is cleared after a core reset by a sequence of its own (hold, held
 and pending, under Resets in the specification). The bench had run each
 reset alone, and skipped a line in one directed run only. This record adds
 overlapping resets to test=core_reset and test=apb_reset and more skip cases
-to test=starved_line, still twelve runs. One new skip case failed on the
-RTL, which was then changed (The fix, below). The runs up to the fix were on
-uncommitted work on top of commit 77ac379, with three threads.
+to test=starved_line, still twelve runs. One new skip case fails on the RTL
+and stays in the bench as a listed miss. All runs were on uncommitted work on
+top of commit 77ac379, with three threads.
 
 .. code-block:: text
 
@@ -141,7 +141,8 @@ found in case 6.
 RTL fault: a dry line holds the chunk grant
 -------------------------------------------
 
-Case 6 failed on the RTL of both revisions:
+Case 6 fails on the RTL of both revisions, and is kept in the bench as a
+listed miss:
 
 .. code-block:: text
 
@@ -175,35 +176,9 @@ skipped line 3 at five strobes 2,025 cycles apart, while its ring filled:
 So a line without framer data can still stop another line, the failure of
 finding 13 of the design review, as long as it is the first enabled line.
 
-A copy of ``rtl/`` with the grant condition changed to
-``room[line] && ck_valid[line]`` passed the whole test=starved_line run.
-
-The fix
--------
-
-The grant now goes to the first line, counted from ``active_line``, that has
-queue room and offers a chunk (finding 24 of the design review; the
-specification's section Bit extraction and trellis coding says so). The
-commit that adds these cases lists the failing run in ``signoff/pending``,
-and the next commit changes the RTL and removes the rows. On the changed RTL
-sign-off's checks gave, at 4 to 5 jobs::
-
-   signoff run signoff/txenc.toml --only bench
-   bench: all twelve runs pass (16 of 17 items, the 17th asking to remove
-   the pending row), symbol_cycles 16,387, strobe_latency 8, 16.8 s
-   signoff run signoff/txenc_revb.toml --only bench
-   PASS  bench  16 of 16 items passed; symbol_cycles 16,384, strobe_latency 8
-   signoff run signoff/txenc.toml --only coverage,mutants
-   PASS  coverage  99.868% lines, 99.662% branches
-   PASS  mutants   26 of 30 (86.7%), control 20 of 20; survivors 2, 10, 28, 30
-
-The survivors are those of release 1.0, which ``make mutant-equiv`` proves
-equal. The chunk grant already waited a register stage for the chunk to
-cross, so the extra term needs no change of the handshake, and the line in
-turn loses no chunk: the symbol and latency figures above are those of
-release 1.0. The timing of the new term, from the packers' valid flags in S1
-to the grant register in the east column, is judged by the layout built from
-this RTL.
+As a diagnosis only, a copy of ``rtl/`` with the grant condition changed to
+``room[line] && ck_valid[line]`` passed the whole test=starved_line run. The
+RTL was not changed, and the timing of that path was not looked at.
 
 Bench fixes found on other seeds
 --------------------------------
@@ -233,9 +208,8 @@ Bad inputs
 ----------
 
 Each patch in ``tests/cases/`` was applied to a copy of the repository, and
-the copy's bench was run by the sign-off command as above, on the RTL before
-the fix. Every patch also showed the failing case of test=starved_line, which
-is left out here.
+the copy's bench was run by the sign-off command as above. Every patch also
+shows the listed miss of test=starved_line, which is left out here.
 
 ==========================  =====================================  ==============================================
 Patch                       Change                                 First failing check
@@ -327,10 +301,10 @@ With those rows, the two sign-off steps of ``make ci`` end with exit status
 Not run
 -------
 
-Before the fix, the rest of ``make ci``, the gate-level bench, the
-four-state simulation and Rev B's coverage and mutant checks were not run on
-the changed bench. The layout of the fixed RTL and its sign-off are in the
-release record. The reset edges are simulated at the RTL,
+The rest of ``make ci`` (synthesis, placement and the checks on them), the
+gate-level bench, the four-state simulation and Rev B's coverage and mutant
+checks were not run on the changed bench. The gate-level bench cannot
+pass while test=starved_line fails. The reset edges are simulated at the RTL,
 where a reset clears every bit of a register at once, so the overlap cases
 say nothing about the glitches that ``make check-resets`` covers on the
 netlist. Only seed 1 runs in the sign-off bench; the other seeds were probes
