@@ -463,3 +463,39 @@ one-line rates and full-load margins to within 1%.
        settings found 912 cycles at D = 43, I = 11, which now runs in
        test=interleaver.
      - test=interleaver, full load at D = 43, I = 11; runs/ilv_review.rst.
+
+Testbench findings after release 1.0
+====================================
+
+Finding 24 came from the testbench, not from a review. Cases added to
+test=starved_line after release 1.0, to skip lines in more ways than the one
+directed run of finding 13, failed on the RTL of both revisions. It is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 24
+     - A line without data can still stop another line. The bit extractor
+       grants the chunk transfer to the first line with queue room, counted
+       from the line in turn, without asking whether it offers a chunk.
+       While the sequencer is idle that is line 0, so an enabled line 0
+       whose framer has stopped takes every grant, and a line that has to
+       fill its window between symbols is skipped at every strobe (five in
+       a row in a probe with only lines 0 and 3 enabled).
+     - high
+     - Open. Granting only lines that offer a chunk
+       (``room[line] && ck_valid[line]`` in ``txenc_bitx``) passes every
+       testbench run on both revisions with the same figures, but placed
+       afresh the design overflowed global routing by 12,642 tracks and
+       Rev B's change missed setup, so the fix waits for an ECO on Rev A's
+       routed database. Software avoids the fault by disabling a line whose
+       framer stops (interface description, Erratum).
+     - test=starved_line, last case: line 0 dry, line 3 enabled again and
+       staged, must run at the next strobe. Fails on both revisions, listed
+       in signoff/pending (runs/reset_overlap.rst).

@@ -852,6 +852,25 @@ Where requests meet
        stay in the FIFO.
 
 
+Erratum: a line without framer data can hold back the others
+=============================================================
+
+In release 1.0, of both revisions, the bit extractor grants its chunk
+transfer to the first enabled line with queue room, counted from the line in
+turn, whether or not that line has a chunk to send. Between symbols the count
+starts at line 0. An enabled line whose framer has stopped keeps an empty
+queue, so it takes the grant from every line after it whose window must be
+filled between symbols. Such a line is then skipped (LINE_SKIP) at every
+strobe until another line's turn lets chunks through, and if no other line
+runs, it is never sent. The case that shows it is line 0 enabled without
+framer data and line 3 enabled again beside it.
+
+Software can avoid it. A line whose framer stops must be disabled in
+CTRL.LINE_EN until its data flows again. A disabled line has no queue room and never takes the
+grant. The RTL fix, which grants only lines that offer a chunk, is
+described in the design review (finding 24) and is not in release 1.0.
+
+
 Rev B
 =====
 

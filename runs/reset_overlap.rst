@@ -176,9 +176,52 @@ skipped line 3 at five strobes 2,025 cycles apart, while its ring filled:
 So a line without framer data can still stop another line, the failure of
 finding 13 of the design review, as long as it is the first enabled line.
 
-As a diagnosis only, a copy of ``rtl/`` with the grant condition changed to
-``room[line] && ck_valid[line]`` passed the whole test=starved_line run. The
-RTL was not changed, and the timing of that path was not looked at.
+A copy of ``rtl/`` with the grant condition changed to
+``room[line] && ck_valid[line]`` passed the whole test=starved_line run.
+
+A fix, tried and taken out
+--------------------------
+
+That change was then made in ``rtl/`` (design review finding 24). On it,
+sign-off's checks gave::
+
+   signoff run signoff/txenc.toml --only bench
+   all twelve runs pass; symbol_cycles 16,387, strobe_latency 8, 16.8 s
+   signoff run signoff/txenc_revb.toml --only bench
+   PASS  bench  16 of 16 items passed; symbol_cycles 16,384, strobe_latency 8
+   signoff run signoff/txenc.toml --only coverage,mutants
+   PASS  coverage  99.868% lines, 99.662% branches
+   PASS  mutants   26 of 30 (86.7%), control 20 of 20; survivors 2, 10, 28, 30
+
+The flow then built both revisions from it (``make gds revb-layout
+revb-synth`` at 8 threads). Synthesis gave 68,252 cells (61,755 logic,
+against 62,153), and the placer arranged the die afresh. The median cell of
+the packers moved from S1's west end (x = 239 um) to its east end (3,572),
+the tables' from x = 2,614 to 1,039 um and the RS encoder's from y = 2,691 to
+2,094 um, beside bank 0:
+
+=====================================  ================  ================
+                                       Release 1.0       With the fix
+=====================================  ================  ================
+global-route overflow                  465 tracks        12,642 tracks
+tightest area, of what detailed        104%, none of     126%, 1.1% of the
+routing can fill                       the die above     die above 100%
+setup WNS, flow's final report         +0.78 ns          +0.57 ns
+Rev B change, setup WNS (slow)         +0.777 ns         -1.045 ns
+=====================================  ================  ================
+
+Rev B's change found its spares as before, but line 0's and line 1's clear
+wires ran 1,544 and 1,545 um (97% of the driver's reach), and the slew at
+``spare_1352_2294_aoi21/A2`` reached 2.275 ns. The script stops on a setup
+miss, so Rev B had no layout. The fix was taken back out of ``rtl/`` in the
+next commit, and release 1.0's RTL and layouts stay. The case stays in the
+bench, listed in ``signoff/pending``.
+
+The fix needs a way in that keeps release 1.0's placement: the grant
+registers' new fan-in cone grafted into Rev A's routed database as an ECO,
+and Rev B's change run again on top of it. Until then the interface
+description gives the erratum and its software workaround (disable a line
+whose framer stops).
 
 Bench fixes found on other seeds
 --------------------------------
