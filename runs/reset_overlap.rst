@@ -344,10 +344,19 @@ With those rows, the two sign-off steps of ``make ci`` end with exit status
 Not run
 -------
 
-The rest of ``make ci`` (synthesis, placement and the checks on them), the
-gate-level bench, the four-state simulation and Rev B's coverage and mutant
-checks were not run on the changed bench. The gate-level bench cannot
-pass while test=starved_line fails. The reset edges are simulated at the RTL,
+On release 1.0's RTL and layouts, rebuilt from this commit, the sign-off
+command's other checks that run the bench gave (``--only`` runs at 3 jobs)::
+
+   txenc        PASS  power     73.504 mW
+                FAIL  gatesim   22 of 24 items passed: synth/test=starved_line
+                                and final/test=starved_line fail from every start
+   txenc_revb   ERROR coverage  run test=starved_line does not pass
+                PASS  power     73.485 mW
+                ERROR mutants   with no mutant on, test=starved_line does not pass
+                FAIL  gatesim   22 of 24 items passed, the same two runs
+
+Each of these stands in ``signoff/pending``. The four-state simulation was
+not run on the changed bench. The reset edges are simulated at the RTL,
 where a reset clears every bit of a register at once, so the overlap cases
 say nothing about the glitches that ``make check-resets`` covers on the
 netlist. Only seed 1 runs in the sign-off bench; the other seeds were probes
