@@ -344,8 +344,9 @@ With those rows, the two sign-off steps of ``make ci`` end with exit status
 Not run
 -------
 
-On release 1.0's RTL and layouts, rebuilt from this commit, the sign-off
-command's other checks that run the bench gave (``--only`` runs at 3 jobs)::
+On release 1.0's RTL and layouts, rebuilt after the fix was taken out (the
+DEFs equal to release 1.0's byte for byte), the sign-off command's other
+checks that run the bench gave (``--only`` runs at 3 jobs)::
 
    txenc        PASS  power     73.504 mW
                 FAIL  gatesim   22 of 24 items passed: synth/test=starved_line
