@@ -363,6 +363,9 @@ include eco/revb.mk
 # Rev B layout
 include eco/revb_layout.mk
 
+# Chunk-grant fix of release 1.0, a trial ECO on Rev A's routed database
+include eco/reva_fix.mk
+
 # Hand-off views of both revisions, each in a folder of its own
 .PHONY: views views-reva views-revb
 views: views-reva views-revb

@@ -493,9 +493,12 @@ directed run of finding 13, failed on the RTL of both revisions. It is open.
        (``room[line] && ck_valid[line]`` in ``txenc_bitx``) passes every
        testbench run on both revisions with the same figures, but placed
        afresh the design overflowed global routing by 12,642 tracks and
-       Rev B's change missed setup, so the fix waits for an ECO on Rev A's
-       routed database. Software avoids the fault by disabling a line whose
-       framer stops (interface description, Erratum).
+       Rev B's change missed setup. A trial ECO grafts the fix into Rev A's
+       routed database instead (``make reva-fix-eco``): equal to the fixed
+       RTL, setup +0.780 ns in the flow, Rev B's change on top at +0.780
+       ns. It has no sign-off yet and is not in the release flow. Software
+       avoids the fault by disabling a line whose framer stops (interface
+       description, Erratum).
      - test=starved_line, last case: line 0 dry, line 3 enabled again and
        staged, must run at the next strobe. Fails on both revisions, listed
        in signoff/pending (runs/reset_overlap.rst).

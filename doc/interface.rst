@@ -868,7 +868,8 @@ framer data and line 3 enabled again beside it.
 Software can avoid it. A line whose framer stops must be disabled in
 CTRL.LINE_EN until its data flows again. A disabled line has no queue room and never takes the
 grant. The RTL fix, which grants only lines that offer a chunk, is
-described in the design review (finding 24) and is not in release 1.0.
+described in the design review (finding 24) and is not in release 1.0 of
+either revision.
 
 
 Rev B

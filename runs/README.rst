@@ -113,6 +113,8 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `grt_hot_spots`_ 12      uncommitted  global route         +0.61     0.00       +0.15     249       7.323       --   68,264 (62,153)
 `ilv_sweep`_             uncommitted  sweep, I = 2 misses  --        --         --        --        --          --   68,264 (62,153)
 `reset_overlap`_         uncommitted  bench (failed)       --        --         --        --        --          --   --
+`reva_grant_eco`_ A      uncommitted  graft, final layout  +0.78     0.00       +0.13     485       7.374       0    68,264 (62,153)
+`reva_grant_eco`_ B      uncommitted  Rev B change         +0.780    0.00       +0.134    --        --          0    68,264 (62,153)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -151,3 +153,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _release_1_0: release_1_0.rst
 .. _ilv_sweep: ilv_sweep.rst
 .. _reset_overlap: reset_overlap.rst
+.. _reva_grant_eco: reva_grant_eco.rst

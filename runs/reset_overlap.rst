@@ -219,7 +219,8 @@ bench, listed in ``signoff/pending``.
 
 The fix needs a way in that keeps release 1.0's placement: the grant
 registers' new fan-in cone grafted into Rev A's routed database as an ECO,
-and Rev B's change run again on top of it. Until then the interface
+and Rev B's change run again on top of it. runs/reva_grant_eco.rst tries
+exactly that. Until it is signed off and in the release flow, the interface
 description gives the erratum and its software workaround (disable a line
 whose framer stops).
 
