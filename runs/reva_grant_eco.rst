@@ -222,13 +222,33 @@ undecided (exit 2), naming six points that differ at the grant registers'
 data and cells of the graft as suspects (``tools/logs/reva_grant_lec.txt``).
 The same happened to Rev B's bad input in runs/revb_eco.rst.
 
+Sign-off timing
+---------------
+
+After the trial, the sign-off command ran its slack, electrical and clock
+checks on the grafted layout, from a scratch configuration that is
+``signoff/txenc.toml`` with ``files.def`` pointed at the grafted
+``6_final.def`` and ``files.synth`` at the fixed synthesis (``signoff run
+... --only slack,electrical,clocks -j 4``, 13 minutes, beside the extra-rule
+DRC runs of release 1.0):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 439 s
+   PASS  slack        39 of 39 items passed, 440 s
+   PASS  clocks       16 of 16 items passed, 767 s
+   figures: period_ns=11.428 setup_slack_ns=0.38077 hold_slack_ns=0.148
+   setup/func/slow_1p08V_125C: 0.38077 ns, u_regs.line_en[1]$_DFFE_PP0P_/Q to u_bitx.grant_line[0]$_DFFE_PP0P_/D
+
+The worst setup path is now the graft's, at +0.381 ns against release 1.0's
++0.450 ns (``u_bitx.grant[0]`` to ``u_bitx.transit_valid``). Hold stays at
++0.148 ns.
+
 Not run
 -------
 
-The sign-off command was not run on the grafted layout, neither whole nor
-``--only slack,electrical``, so its timing on its own extraction (12% more
-capacitance than the flow's) is unknown, as are DRC, LVS, IR drop and the
-checks that run the bench on its netlists. No GDS was merged. The bench was
+No whole sign-off run was made on the grafted layout, so DRC, LVS, IR drop
+and the checks that run the bench on its netlists were not run on it. No GDS was merged. The bench was
 not run on the fixed copy here (runs/reset_overlap.rst has its result on the
 same change), nor any gate-level simulation of the grafted netlist. The
 clock check and the four-state simulation were not run. Rev B's change on top
