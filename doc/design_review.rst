@@ -496,7 +496,9 @@ directed run of finding 13, failed on the RTL of both revisions. It is open.
        Rev B's change missed setup. A trial ECO grafts the fix into Rev A's
        routed database instead (``make reva-fix-eco``): equal to the fixed
        RTL, setup +0.780 ns in the flow, Rev B's change on top at +0.780
-       ns. It has no sign-off yet and is not in the release flow. Software
+       ns, and sign-off's slack, electrical and clock checks pass on it
+       (+0.381 ns). It has had no whole sign-off run and is not in the
+       release flow. Software
        avoids the fault by disabling a line whose framer stops (interface
        description, Erratum).
      - test=starved_line, last case: line 0 dry, line 3 enabled again and
