@@ -172,6 +172,17 @@ layout=FOLDER`` and its own ``--out``. Neither gave a result:
 run may take up to eight hours. It has to run alone, one revision at a
 time, and has not been started again.
 
+Erratum found after the release
+-------------------------------
+
+Testbench cases added after the release (runs/reset_overlap.rst) found a
+fault in release 1.0's RTL, of both revisions: an enabled line without framer
+data holds the bit extractor's chunk grant, so a line after it is skipped at
+every strobe while the sequencer is idle (design review finding 24). The
+figures above stand for the layouts as released. The interface description
+gives the erratum and its software workaround. The fix, grafted into Rev A's
+routed database as a trial ECO, is in runs/reva_grant_eco.rst.
+
 Not run
 -------
 
