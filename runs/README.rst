@@ -91,6 +91,8 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `release_1_0`_ B         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.473       0    68,268 (62,471)
 `release_1_0`_ clean A   149a03e      make signoff         +0.450    0.00       +0.148    465       7.473       0    68,264 (62,153)
 `release_1_0`_ clean B   149a03e      make signoff         +0.450    0.00       +0.148    465       7.473       0    68,268 (62,471)
+`release_1_0`_ extra A   8b8f40e      extra DRC rules      --        --         --        --        7.473       0    68,264 (62,153)
+`release_1_0`_ extra B   8b8f40e      extra DRC rules      --        --         --        --        7.473       0    68,268 (62,471)
 `ilv_review`_            uncommitted  bench probes         --        --         --        --        --          --   68,264 (62,153)
 `grt_hot_spots`_ probe   uncommitted  global route         +0.69     0.00       +0.15     972       7.336       --   68,264 (62,153)
 `grt_hot_spots`_ 1       uncommitted  global route         +0.66     0.00       +0.15     3,663     7.339       --   68,264 (62,153)

@@ -153,24 +153,40 @@ passed in 10 min 16 s on commit f807461, beside the Rev B sign-off run.
 Extra DRC rules
 ---------------
 
-The kit's extra rules ran on copies of both release layouts, each with
-``signoff run signoff/txenc_drc_extra.toml --only drc -j 2 -D
-layout=FOLDER`` and its own ``--out``. Neither gave a result:
+The kit's extra rules first ran on copies of both release layouts with
+``patience = 3`` and 2 jobs, beside other runs. Neither gave a result. On
+Rev A the extra deck, then run as one flat part, had not finished when the
+180-minute time-out stopped it (``ERROR drc, 2 of 3 items passed, 11951 s``),
+and Rev B's run was stopped after 145 minutes of the deck by a guard that we
+ran beside it, when the machine's free memory fell to 4 GB.
 
-- Rev A: the main decks passed, and the extra deck, which sign-off runs flat
-  on one thread, had not finished when sign-off's time-out stopped it after
-  180 minutes (8 GB, 3 h 19 min in all)::
+Both ran again on the same copies (``/var/cache`` folders whose DEF and GDS
+hashes match the release's), side by side with nothing else heavy, each with
+``signoff run signoff/txenc_drc_extra.toml --only drc -j 3 -D
+layout=FOLDER`` and its own ``--out``, and ``patience = 5``. The sign-off
+command now splits the extra deck into six parts, each flat on one thread.
+Every rule passed on both revisions:
 
-    ERROR drc          2 of 3 items passed, 11951 s
-            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+.. code-block:: text
 
-- Rev B: stopped after 145 minutes of the extra deck by a guard that we ran
-  beside it, when the machine's free memory fell to 4 GB with this run,
-  Rev A's and the Rev A sign-off run of ``make signoff`` side by side.
+   txenc_drc_extra, Rev A (17,591 s):
+   PASS  gds/wires  0 shapes of the database are missing from the GDS
+   PASS  gds/cells  0 cells differ between the GDS and the database
+   PASS  deck       ran 862 KLayout rules; markers in .../drc_extra_reva/drc
+   figures: drc_violations=0
+   txenc_drc_extra, Rev B (17,889 s): the same three items pass, 862 rules,
+   drc_violations=0
+   note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+   note: density was not checked
 
-``signoff/txenc_drc_extra.toml`` now sets ``patience = 8``, so the next
-run may take up to eight hours. It has to run alone, one revision at a
-time, and has not been started again.
+Each run's verdict line reads SIGNOFF FAIL, for one item only: ``pending/*:
+nothing fails under the pending row txenc_drc_extra:drc: remove the row``.
+That row had listed this very check as open, so it was removed. The largest
+parts of the extra deck, the latch-up rules (LU.c, LU.c1 and the well rules beside them) and
+the device and seal-ring rules, took 277 to 281 and about 261 minutes. The
+configuration now sets ``patience = 6`` for the next release, since 300
+minutes left only some 20 to spare. The SRAM macros are the kit's black
+boxes here as in every DRC run, and density was not checked.
 
 Erratum found after the release
 -------------------------------
@@ -186,5 +202,4 @@ routed database as a trial ECO, is in runs/reva_grant_eco.rst.
 Not run
 -------
 
-- The kit's extra DRC rules to the end, on either revision (above).
 - The routed repair's cost and slack comparison: see runs/clock_signoff.rst.

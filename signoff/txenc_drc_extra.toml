@@ -6,11 +6,11 @@
 include = "signoff/txenc.common.toml"
 design = "design.json"
 
-# The extra rules run flat on one thread. On Rev A's release layout they had
-# not finished when a time-out stopped them after 180 minutes
-# (runs/release_1_0.rst), so this run gets five times the tools' time-outs,
-# 300 minutes, which still ends within a working day's run.
-patience = 5
+# The extra rules run flat, one thread to each part of the deck. On the
+# release layouts at 3 jobs their latch-up part took 277 and 281 minutes, just
+# inside the 300 that five times the tools' time-outs give
+# (runs/release_1_0.rst), so this run gets six times, 360 minutes.
+patience = 6
 
 [vars]
 layout = "build/txenc/flow/results/ihp-sg13g2/txenc/base"
