@@ -53,7 +53,7 @@ $(FIX_RESULTS)/graft_cone.tcl: $(FIX_SYNTH)/txenc.v $(SYNTH_DIR)/txenc.v eco/rev
 # read by its checksum, so that this target never rebuilds Rev A.
 $(KEYS)/reva_fix.key: FORCE
 	@test -f $(RESULTS)/6_final.odb || { echo "reva-fix: no Rev A layout in $(RESULTS), run make gds first"; exit 1; }
-	$(call key,$@,$(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(FIX_RESULTS)/graft_cone.tcl eco/reva_graft.tcl eco/reva_fix.mk tools/eco_route.tcl)
+	$(call key,$@,$(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(FIX_RESULTS)/graft_cone.tcl eco/reva_graft.tcl eco/eco_procs.tcl eco/reva_fix.mk tools/eco_route.tcl)
 
 $(FIX_RESULTS)/6_1_fill.odb: $(FIX_RESULTS)/graft_cone.tcl $(KEYS)/reva_fix.key
 	mkdir -p $(FIX_RESULTS) $(FIX_REPORTS) $(FIX_LOGS)

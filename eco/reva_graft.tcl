@@ -11,23 +11,15 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 source $::env(GRAFT_CONE_TCL)
 
+set eco_tag reva_graft
+set eco_spef $::env(OBJECTS_DIR)/6_0_graft.spef
+source [file join [file dirname [info script]] eco_procs.tcl]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock milliseconds]
 set failures {}
-
-proc step {text} {
-  puts [format "reva_graft: %6.1f s %s" [expr {([clock milliseconds] - $::started) / 1000.0}] $text]
-}
-
-proc fail {text} {
-  error "reva_graft: $text"
-}
-
-proc plain {object} {
-  return [string map {\\ {}} [$object getName]]
-}
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -43,14 +35,6 @@ proc find_pin {inst name} {
     fail "[plain $inst] ([[$inst getMaster] getName]) has no pin $name"
   }
   return $iterm
-}
-
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
 }
 
 proc is_filler {inst} {
@@ -72,20 +56,6 @@ set max_load $::env(ROUTED_MAX_CAPACITANCE)
 set_max_transition $max_slew [current_design]
 set_max_capacitance $max_load [current_design]
 define_process_corner -ext_model_index 0 X
-
-proc extract {} {
-  set spef $::env(OBJECTS_DIR)/6_0_graft.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-}
-
-proc timing_figures {} {
-  return [list [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
-}
 
 proc cell_places {} {
   set places {}

@@ -22,7 +22,7 @@ REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 # The change, with the router on the changed nets only
 $(KEYS)/revb_layout.key: $(RESULTS)/6_final.odb FORCE
-	$(call key,$@,$(RESULTS)/6_final.def eco/revb_layout.tcl eco/revb_layout.mk tools/eco_route.tcl)
+	$(call key,$@,$(RESULTS)/6_final.def eco/revb_layout.tcl eco/eco_procs.tcl eco/revb_layout.mk tools/eco_route.tcl)
 
 $(REVB_RESULTS)/6_1_fill.odb: $(KEYS)/revb_layout.key
 	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)

@@ -11,6 +11,10 @@ read_sdc $::env(REVB_BASE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
+set eco_tag revb_layout
+set eco_spef $::env(OBJECTS_DIR)/6_0_eco.spef
+source [file join [file dirname [info script]] eco_procs.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock milliseconds]
@@ -21,19 +25,7 @@ set held {}
 set used {}
 set gates {}
 
-proc step {text} {
-  puts [format "revb_layout: %6.1f s %s" [expr {([clock milliseconds] - $::started) / 1000.0}] $text]
-}
-
-proc fail {text} {
-  error "revb_layout: $text"
-}
-
 # Geometry
-proc plain {object} {
-  return [string map {\\ {}} [$object getName]]
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -96,14 +88,6 @@ proc driver {net} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
-}
-
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
 }
 
 # Repair strings buffers and inverters on long nets, so both count as
@@ -288,20 +272,6 @@ set max_load $::env(ROUTED_MAX_CAPACITANCE)
 set_max_transition $max_slew [current_design]
 set_max_capacitance $max_load [current_design]
 define_process_corner -ext_model_index 0 X
-
-proc extract {} {
-  set spef $::env(OBJECTS_DIR)/6_0_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-}
-
-proc timing_figures {} {
-  return [list [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
-}
 
 proc cell_places {} {
   set places {}
