@@ -1,4 +1,9 @@
 # Umnak-TXENC build: synthesis, floorplan and placement, and the checks of CI
+#
+# Rev A's layout is release 1.0's with the chunk-grant fix of release 1.1
+# grafted into its routed database: the flow synthesizes, places and routes
+# release 1.0's RTL (rtl/ with eco/reva_grant.patch taken back out, in
+# BASE_RTL), and eco/reva_grant.mk grafts the logic that rtl/ changed.
 
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
@@ -6,9 +11,14 @@ export PDK_ROOT ?= /opt/pdk
 
 BUILD := build/txenc
 SYNTH_DIR := $(BUILD)/synth
+BASE_RTL := $(BUILD)/base_rtl
+BASE_SYNTH := $(BUILD)/base_synth
 FLOW_WORK := $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/txenc/base
 KEYS := $(BUILD)/keys
+# Rev A's final layout: release 1.0's (RESULTS) with the graft
+REVA_FLOW_WORK := $(BUILD)/flow_reva
+REVA_RESULTS := $(REVA_FLOW_WORK)/results/ihp-sg13g2/txenc/reva
 
 include tools/tools.mk
 
@@ -28,10 +38,23 @@ CTS_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/txenc_fun
 ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/routing_layers.tcl flow/route_capacity.tcl tools/routed_repair.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 
+# Synthesis of a list of files: $(1) output folder, $(2) files
+define synthesize
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_TOP=txenc \
+	SYNTH_FILES="$(2)" SYNTH_SDC=flow/txenc_func.sdc \
+	SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
+	$(SYNTH_RUN) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+	awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie)/ { logic += $$1 } $$3 ~ /^sg13g2_/ { cells += $$1 } \
+	  END { printf "cells %d, logic cells without buffers and ties %d\n", cells, logic }' \
+	  $(1)/cells.rpt | tee $(1)/count.txt
+endef
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route final gds lec early check-floorplan check-spares \
+.PHONY: all synth floorplan place cts grt route base-final final gds lec early check-floorplan check-spares \
   check-clock check-resets check-tools ci clean FORCE
 all: gds
 
@@ -49,24 +72,35 @@ define export_stage
 	STAGE_DB=$(RESULTS)/$(1).odb STAGE_OUT=$(RESULTS)/$(1) $(LAYOUT_RUN) flow/export.tcl > $(RESULTS)/$(1).export.log 2>&1
 endef
 
-# Synthesis
+# Synthesis of rtl/, the reference of sign-off and of the final netlist's
+# equivalence check
 $(KEYS)/synth.key: FORCE
 	$(call key,$@,$(RTL_FILES) flow/txenc_func.sdc tools/synth.tcl tools/tools.mk)
 
 $(SYNTH_DIR)/txenc.v: $(KEYS)/synth.key
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP=txenc \
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=flow/txenc_func.sdc \
-	SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
-	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie)/ { logic += $$1 } $$3 ~ /^sg13g2_/ { cells += $$1 } \
-	  END { printf "cells %d, logic cells without buffers and ties %d\n", cells, logic }' \
-	  $(SYNTH_DIR)/cells.rpt | tee $(SYNTH_DIR)/count.txt
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/txenc.v
+# Release 1.0's RTL, and its synthesis, from which the layout's base is built
+BASE_RTL_FILES = $(addprefix $(BASE_RTL)/,$(RTL_FILES))
+
+$(BASE_RTL)/rtl/txenc_bitx.sv: $(wildcard rtl/*.sv) eco/reva_grant.patch
+	rm -rf $(BASE_RTL)
+	mkdir -p $(BASE_RTL)
+	cp -r rtl $(BASE_RTL)/
+	patch -d $(BASE_RTL) -p1 --reverse --batch --no-backup-if-mismatch -s < eco/reva_grant.patch
+
+$(KEYS)/base_synth.key: $(BASE_RTL)/rtl/txenc_bitx.sv FORCE
+	$(call key,$@,$(BASE_RTL_FILES) flow/txenc_func.sdc tools/synth.tcl tools/tools.mk)
+
+$(BASE_SYNTH)/txenc.v: $(KEYS)/base_synth.key
+	$(call synthesize,$(BASE_SYNTH),$(BASE_RTL_FILES))
+
+.PHONY: base-rtl
+base-rtl: $(BASE_RTL)/rtl/txenc_bitx.sv
+
+$(RESULTS)/1_synth.odb: $(BASE_SYNTH)/txenc.v
 	mkdir -p $(RESULTS)
-	cp $(SYNTH_DIR)/txenc.v $(RESULTS)/1_2_yosys.v
+	cp $(BASE_SYNTH)/txenc.v $(RESULTS)/1_2_yosys.v
 	cp flow/txenc_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
@@ -74,7 +108,7 @@ synth: $(RESULTS)/1_synth.odb
 
 # Floorplan: die, scan flops, macros, pins, rows, grid
 $(KEYS)/floorplan.key: $(RESULTS)/1_synth.odb FORCE
-	$(call key,$@,$(SYNTH_DIR)/txenc.v $(FLOORPLAN_SCRIPTS))
+	$(call key,$@,$(BASE_SYNTH)/txenc.v $(FLOORPLAN_SCRIPTS))
 
 $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 	$(FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -118,22 +152,24 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-# Final database, DEF, netlist and parasitics
+# Final database, DEF, netlist and parasitics of release 1.0's layout, the
+# base of the graft
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-final: $(RESULTS)/6_final.odb
+base-final: $(RESULTS)/6_final.odb
 
+# Rev A's final layout, the graft on that base (eco/reva_grant.mk), and its
 # GDS streamed from the final DEF
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(FLOW) do-gds
+final: $(REVA_RESULTS)/6_final.odb
 
-gds: $(RESULTS)/6_final.gds
+gds: $(REVA_RESULTS)/6_final.gds
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with release 1.0's RTL, from which it was
+# synthesized
 lec: $(RESULTS)/3_place.odb
-	LEC_THREADS=$(THREADS) $(LEC_RUN) $(BUILD)/lec $(RESULTS)/3_place.v $(SYNTH_DIR)/stages \
-	  $(SLOW_LIBS) -- $(RTL_FILES)
+	LEC_THREADS=$(THREADS) $(LEC_RUN) $(BUILD)/lec $(RESULTS)/3_place.v $(BASE_SYNTH)/stages \
+	  $(SLOW_LIBS) -- $(BASE_RTL_FILES)
 
 # Surviving mutants of sign-off's mutant check, each synthesized from its
 # patch in tests/cases/mutants and compared with the unchanged RTL; the target
@@ -159,7 +195,7 @@ early: $(RESULTS)/3_place.odb
 # Floorplan and scan targets of the placed design
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
-	  --synth-area $(SYNTH_DIR)/area.rpt
+	  --synth-area $(BASE_SYNTH)/area.rpt
 
 # No flip-flop of the synthesized netlist may be reset asynchronously by the
 # reset input of the other clock (RESETS_NETLIST takes another netlist)
@@ -231,8 +267,8 @@ check-hooks: $(RESULTS)/3_place.odb
 	python3 scripts/check_hooks.py --def $(HOOKS_DEF) --liberty $(SLOW_LIBS)
 
 # Spare cells of the final layout against the Rev B targets
-check-spares: $(RESULTS)/6_final.odb
-	python3 scripts/check_spares.py --def $(RESULTS)/6_final.def --lef $(CELL_LEFS) --out $(BUILD)/spares.json
+check-spares: $(REVA_RESULTS)/6_final.odb
+	python3 scripts/check_spares.py --def $(REVA_RESULTS)/6_final.def --lef $(CELL_LEFS) --out $(BUILD)/spares.json
 
 # Insertion delay and skew of core_clk on the final layout, timed on the
 # parasitics that sign-off extracted at the slow corner (CLOCK_SPEF takes
@@ -242,7 +278,7 @@ check-spares: $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= build/signoff/txenc/parasitics/slow_1p08V_125C.spef
 CLOCK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
-CLOCK_RESULTS ?= $(RESULTS)
+CLOCK_RESULTS ?= $(REVA_RESULTS)
 CLOCK_OUT_NAME ?= clock
 
 check-clock: $(CLOCK_RESULTS)/6_final.odb
@@ -252,9 +288,10 @@ check-clock: $(CLOCK_RESULTS)/6_final.odb
 	CLOCK_DB=$(CLOCK_RESULTS)/6_final.odb CLOCK_SDC=flow/txenc_func.sdc CLOCK_LIBS="$(CLOCK_LIBS)" \
 	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(BUILD)/$(CLOCK_OUT_NAME).json $(LAYOUT_RUN) scripts/clock_report.tcl
 
-# Flow slack against sign-off's on the same endpoints of the final layout:
-# setup at the slow corner, hold at the fast one, with the cells that the
-# routed repair added (SLACK_SIGNOFF takes another sign-off run of this layout)
+# Flow slack against sign-off's on the same endpoints of release 1.0's final
+# layout, the base of the graft: setup at the slow corner, hold at the fast
+# one, with the cells that the routed repair added (SLACK_SIGNOFF must be a
+# sign-off run of that layout)
 SLACK_SIGNOFF ?= build/signoff/txenc
 SLACK_OUT ?= $(BUILD)/slack_compare
 
@@ -363,15 +400,16 @@ include eco/revb.mk
 # Rev B layout
 include eco/revb_layout.mk
 
-# Chunk-grant fix of release 1.0, a trial ECO on Rev A's routed database
-include eco/reva_fix.mk
+# Rev A: the chunk-grant fix grafted into release 1.0's routed database
+include eco/reva_grant.mk
 
 # Hand-off views of both revisions, each in a folder of its own
 .PHONY: views views-reva views-revb
 views: views-reva views-revb
 
-views-reva: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(BUILD)/views/reva
+views-reva: $(REVA_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(REVA_RESULTS) VIEWS_OUT=$(BUILD)/views/reva \
+	  VIEWS_STITCH_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/txenc/base/3_1_place_gp_skip_io.log
 
 views-revb: $(REVB_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(REVB_RESULTS) VIEWS_OUT=$(BUILD)/views/revb \
@@ -398,7 +436,7 @@ signoff: gds revb-layout revb-synth
 
 own-checks-reva:
 	$(MAKE) -k lec lec-final check-floorplan check-spares check-clock check-hooks check-resets xprop-sim \
-	  scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v HOOKS_DEF=$(RESULTS)/6_final.def
+	  scan-sim SCAN_NETLIST=$(REVA_RESULTS)/6_final.v HOOKS_DEF=$(REVA_RESULTS)/6_final.def
 
 own-checks-revb:
 	$(MAKE) -k lec-revb check-base-layers check-clock check-resets xprop-sim scan-sim \

@@ -1,5 +1,5 @@
 # Chunk-grant fix grafted into Rev A's routed database
-# eco/reva_fix.mk runs this in the flow's environment with the GRAFT_*
+# eco/reva_grant.mk runs this in the flow's environment with the GRAFT_*
 # variables, and GRAFT_CONE_TCL holds the cells, nets and leaves of the graft
 # that eco/reva_cone.py wrote.
 

@@ -1,4 +1,4 @@
-Chunk grant only to lines that offer a chunk (design review finding 24), written by diff -u against rtl/
+Release 1.0's RTL to rtl/: the chunk grant only to lines that offer a chunk (design review finding 24). make applies it in reverse to a copy of rtl/ to rebuild release 1.0's RTL, the base of the layout; written by diff -u
 --- a/rtl/txenc_bitx.sv
 +++ b/rtl/txenc_bitx.sv
 @@ -120,7 +120,7 @@

@@ -21,14 +21,14 @@ REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 .PHONY: revb-layout check-base-layers check-base-layers-cases lec-final lec-revb
 
 # The change, with the router on the changed nets only
-$(KEYS)/revb_layout.key: $(RESULTS)/6_final.odb FORCE
-	$(call key,$@,$(RESULTS)/6_final.def eco/revb_layout.tcl eco/eco_procs.tcl eco/revb_layout.mk tools/eco_route.tcl)
+$(KEYS)/revb_layout.key: $(REVA_RESULTS)/6_final.odb FORCE
+	$(call key,$@,$(REVA_RESULTS)/6_final.def eco/revb_layout.tcl eco/eco_procs.tcl eco/revb_layout.mk tools/eco_route.tcl)
 
 $(REVB_RESULTS)/6_1_fill.odb: $(KEYS)/revb_layout.key
 	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
 	rm -f $(REVB_RESULTS)/6_1_fill-failed.odb
-	cp $(RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
-	REVB_BASE_DB=$(abspath $(RESULTS))/6_final.odb REVB_BASE_SDC=$(abspath $(RESULTS))/6_final.sdc \
+	cp $(REVA_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
+	REVB_BASE_DB=$(abspath $(REVA_RESULTS))/6_final.odb REVB_BASE_SDC=$(abspath $(REVA_RESULTS))/6_final.sdc \
 	REVB_FLAG_NET=$(REVB_FLAG_NET) REVB_OUT=$(abspath $(REVB_RESULTS))/6_1_fill.odb \
 	REVB_GATES=$(abspath $(REVB_REPORTS))/revb_gates.csv REVB_TIMING=$(abspath $(REVB_REPORTS))/revb_timing.csv \
 	$(REVB_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revb_layout.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
@@ -47,9 +47,9 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 revb-layout: $(REVB_RESULTS)/6_final.gds
 
 # Every layer below Metal1 of the GDS identical, and every cell in its place
-check-base-layers: $(RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.gds
+check-base-layers: $(REVA_RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/check_base_layers.py --layers $(LAYER_NAMES) \
-	  --def-a $(RESULTS)/6_final.def --gds-a $(RESULTS)/6_final.gds \
+	  --def-a $(REVA_RESULTS)/6_final.def --gds-a $(REVA_RESULTS)/6_final.gds \
 	  --def-b $(REVB_RESULTS)/6_final.def --gds-b $(REVB_RESULTS)/6_final.gds
 
 # The same check on small layouts: it passes on a change of wires alone and
@@ -72,12 +72,13 @@ check-base-layers-cases:
 	grep -q 'XOR not empty' $(BASE_LAYERS_CASES)/bad.log
 
 # Equivalence of the final netlists: Rev A's with the RTL, Rev B's with the
-# patched RTL. Rev B's netlist is Rev A's with the change, so Rev A's
-# synthesis stages guide its search too.
-lec-final: $(RESULTS)/6_final.odb
-	LEC_THREADS=$(THREADS) $(LEC_RUN) $(BUILD)/lec_final $(RESULTS)/6_final.v $(SYNTH_DIR)/stages \
+# patched RTL. Both are release 1.0's synthesized netlist with the graft, and
+# Rev B's with its change as well, so that synthesis's stages guide the
+# search.
+lec-final: $(REVA_RESULTS)/6_final.odb
+	LEC_THREADS=$(THREADS) $(LEC_RUN) $(BUILD)/lec_final $(REVA_RESULTS)/6_final.v $(BASE_SYNTH)/stages \
 	  $(SLOW_LIBS) -- $(RTL_FILES)
 
 lec-revb: $(REVB_RESULTS)/6_final.odb $(REVB_RTL_DIR)/design.json
-	LEC_THREADS=$(THREADS) $(LEC_RUN) $(BUILD)/lec_revb $(REVB_RESULTS)/6_final.v $(SYNTH_DIR)/stages \
+	LEC_THREADS=$(THREADS) $(LEC_RUN) $(BUILD)/lec_revb $(REVB_RESULTS)/6_final.v $(BASE_SYNTH)/stages \
 	  $(SLOW_LIBS) -- $(addprefix $(REVB_RTL_DIR)/,$(RTL_FILES))

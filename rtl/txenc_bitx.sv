@@ -120,7 +120,7 @@ module txenc_bitx
     grant_line_next = grant_line;
     for (int p = LINES - 1; p >= 0; p--) begin
       line = active_line + LINE_W'(p);
-      if (room[line]) begin
+      if (room[line] && ck_valid[line]) begin
         grant_next = '0;
         grant_next[line] = 1'b1;
         grant_line_next = line;

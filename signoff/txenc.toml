@@ -3,10 +3,12 @@
 include = "signoff/txenc.common.toml"
 design = "design.json"
 
+# The synthesized netlist is rtl/'s. The layout is Rev A's final one: release
+# 1.0's routed layout with the chunk-grant fix grafted in (make final).
 [files]
 synth = "build/txenc/synth/txenc.v"
-def = "build/txenc/flow/results/ihp-sg13g2/txenc/base/6_final.def"
-gds = "build/txenc/flow/results/ihp-sg13g2/txenc/base/6_final.gds"
+def = "build/txenc/flow_reva/results/ihp-sg13g2/txenc/reva/6_final.def"
+gds = "build/txenc/flow_reva/results/ihp-sg13g2/txenc/reva/6_final.gds"
 
 # DRC on a die of 13.4 mm2: the kit's main rules; the extra rules, which run
 # on one core for over an hour at this size, are left to a release run

@@ -13,7 +13,7 @@ design = "design.json"
 patience = 6
 
 [vars]
-layout = "build/txenc/flow/results/ihp-sg13g2/txenc/base"
+layout = "build/txenc/flow_reva/results/ihp-sg13g2/txenc/reva"
 
 [files]
 def = "$layout/6_final.def"

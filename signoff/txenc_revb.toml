@@ -21,7 +21,7 @@ gds = "build/txenc/flow_revb/results/ihp-sg13g2/txenc/revb/6_final.gds"
 # place, the base layers and fill stay, and the ports, pins, outline and clock
 # tree are those of Rev A.
 [frozen]
-start = "build/txenc/flow/results/ihp-sg13g2/txenc/base/6_final.def"
+start = "build/txenc/flow_reva/results/ihp-sg13g2/txenc/reva/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "Rev B keeps Cont and every layer below it as in Rev A and changes only the wiring of Metal1 and above, with spare cells that Rev A placed"
 
