@@ -469,7 +469,8 @@ Testbench findings after release 1.0
 
 Finding 24 came from the testbench, not from a review. Cases added to
 test=starved_line after release 1.0, to skip lines in more ways than the one
-directed run of finding 13, failed on the RTL of both revisions. It is open.
+directed run of finding 13, failed on the RTL of both revisions of release
+1.0. It is fixed in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -489,18 +490,18 @@ directed run of finding 13, failed on the RTL of both revisions. It is open.
        fill its window between symbols is skipped at every strobe (five in
        a row in a probe with only lines 0 and 3 enabled).
      - high
-     - Open. Granting only lines that offer a chunk
-       (``room[line] && ck_valid[line]`` in ``txenc_bitx``) passes every
-       testbench run on both revisions with the same figures, but placed
-       afresh the design overflowed global routing by 12,642 tracks and
-       Rev B's change missed setup. A trial ECO grafts the fix into Rev A's
-       routed database instead (``make reva-fix-eco``): equal to the fixed
-       RTL, setup +0.780 ns in the flow, Rev B's change on top at +0.780
-       ns, and sign-off's slack, electrical and clock checks pass on it
-       (+0.381 ns). It has had no whole sign-off run and is not in the
-       release flow. Software
-       avoids the fault by disabling a line whose framer stops (interface
-       description, Erratum).
+     - Fixed in release 1.1. ``txenc_bitx`` grants only lines that offer
+       a chunk (``room[line] && ck_valid[line]``). Placed afresh, the fixed
+       design overflowed global routing by 12,642 tracks and Rev B's change
+       missed setup, so Rev A's layout is release 1.0's with the grant
+       registers' new fan-in cone grafted into its routed database
+       (``eco/reva_grant.mk``): 57 cells and 30 repair buffers added, the
+       32 cells of the old cone removed, one cell moved by 0.96 um, and the
+       grafted netlist proved equal to ``rtl/``. Rev B's change runs on the
+       grafted layout. For release 1.0, software avoids the fault by
+       disabling a line whose framer stops (interface description,
+       Erratum).
      - test=starved_line, last case: line 0 dry, line 3 enabled again and
-       staged, must run at the next strobe. Fails on both revisions, listed
-       in signoff/pending (runs/reset_overlap.rst).
+       staged, must run at the next strobe. Failed on both revisions of
+       release 1.0 (runs/reset_overlap.rst); passes on release 1.1
+       (runs/reva_grant_eco.rst, runs/release_1_1.rst).

@@ -852,8 +852,8 @@ Where requests meet
        stay in the FIFO.
 
 
-Erratum: a line without framer data can hold back the others
-=============================================================
+Erratum of release 1.0: a line without framer data can hold back the others
+===========================================================================
 
 In release 1.0, of both revisions, the bit extractor grants its chunk
 transfer to the first enabled line with queue room, counted from the line in
@@ -865,11 +865,14 @@ strobe until another line's turn lets chunks through, and if no other line
 runs, it is never sent. The case that shows it is line 0 enabled without
 framer data and line 3 enabled again beside it.
 
-Software can avoid it. A line whose framer stops must be disabled in
-CTRL.LINE_EN until its data flows again. A disabled line has no queue room and never takes the
-grant. The RTL fix, which grants only lines that offer a chunk, is
-described in the design review (finding 24) and is not in release 1.0 of
-either revision.
+With release 1.0, software can avoid it. A line whose framer stops must be
+disabled in CTRL.LINE_EN until its data flows again. A disabled line has no
+queue room and never takes the grant.
+
+Release 1.1 of both revisions has the fix: the bit extractor grants only
+lines that offer a chunk (design review, finding 24), so an enabled line
+without framer data takes no grant and needs no action from software. The
+registers and their reset values are unchanged.
 
 
 Rev B

@@ -628,7 +628,8 @@ turn stay for the line's next symbol.
 
 Chunks cross from the interleaver's packers on the north street to the bit
 extractor in the east column in two register stages. A registered ready
-grants one line a cycle, the line in turn first, and the granted chunk passes
+grants one line a cycle, among the lines that offer a chunk and have queue
+room, the line in turn first, and the granted chunk passes
 a transit register into that line's queue of three chunks. The line in turn
 refills its window from its queue in the cycle in which it takes bits. The
 other lines refill in cycles in which the sequencer's issue register is empty,
