@@ -87,12 +87,12 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `revb_eco`_ 2            uncommitted  Rev B GDS            +0.755    0.00       +0.137    --        7.281       0    64,531 (58,542)
 `revb_eco`_ 3            uncommitted  Rev B GDS            +0.777    0.00       +0.134    --        7.373       0    68,264 (62,153)
 `mutants`_ 4             3057645      mutant proofs        --        --         --        --        --          --   68,264 (62,153)
-`release_1_0`_ A         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.473       0    68,264 (62,153)
-`release_1_0`_ B         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.473       0    68,268 (62,471)
-`release_1_0`_ clean A   149a03e      make signoff         +0.450    0.00       +0.148    465       7.473       0    68,264 (62,153)
-`release_1_0`_ clean B   149a03e      make signoff         +0.450    0.00       +0.148    465       7.473       0    68,268 (62,471)
-`release_1_0`_ extra A   8b8f40e      extra DRC rules      --        --         --        --        7.473       0    68,264 (62,153)
-`release_1_0`_ extra B   8b8f40e      extra DRC rules      --        --         --        --        7.473       0    68,268 (62,471)
+`release_1_0`_ A         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.373       0    68,264 (62,153)
+`release_1_0`_ B         8b8f40e      sign-off (whole)     +0.450    0.00       +0.148    465       7.373       0    68,268 (62,471)
+`release_1_0`_ clean A   149a03e      make signoff         +0.450    0.00       +0.148    465       7.373       0    68,264 (62,153)
+`release_1_0`_ clean B   149a03e      make signoff         +0.450    0.00       +0.148    465       7.373       0    68,268 (62,471)
+`release_1_0`_ extra A   8b8f40e      extra DRC rules      --        --         --        --        7.373       0    68,264 (62,153)
+`release_1_0`_ extra B   8b8f40e      extra DRC rules      --        --         --        --        7.373       0    68,268 (62,471)
 `ilv_review`_            uncommitted  bench probes         --        --         --        --        --          --   68,264 (62,153)
 `grt_hot_spots`_ probe   uncommitted  global route         +0.69     0.00       +0.15     972       7.336       --   68,264 (62,153)
 `grt_hot_spots`_ 1       uncommitted  global route         +0.66     0.00       +0.15     3,663     7.339       --   68,264 (62,153)
@@ -117,6 +117,8 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `reset_overlap`_         uncommitted  bench (failed)       --        --         --        --        --          --   --
 `reva_grant_eco`_ A      uncommitted  graft, final layout  +0.78     0.00       +0.13     485       7.374       0    68,264 (62,153)
 `reva_grant_eco`_ B      uncommitted  Rev B change         +0.780    0.00       +0.134    --        --          0    68,264 (62,153)
+`release_1_1`_ A         d5ac95a      make signoff         +0.381    0.00       +0.148    465       7.374       0    68,252 (61,755)
+`release_1_1`_ B         d5ac95a      make signoff         +0.380    0.00       +0.148    465       7.374       0    68,269 (61,693)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -156,3 +158,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _ilv_sweep: ilv_sweep.rst
 .. _reset_overlap: reset_overlap.rst
 .. _reva_grant_eco: reva_grant_eco.rst
+.. _release_1_1: release_1_1.rst

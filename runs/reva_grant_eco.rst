@@ -7,9 +7,51 @@ runs/reset_overlap.rst). The one-line fix ``room[line] && ck_valid[line]``
 passes the bench, but synthesized and placed afresh it changed the whole
 placement, and Rev B's change then missed setup. This trial puts the fix into
 Rev A's final database instead, keeps release 1.0's placement and routing,
-and runs Rev B's change on top. It is a trial for the next revision: its
-targets (``make reva-fix-*``, ``eco/reva_fix.mk``) are not part of ``gds``,
-``signoff`` or ``ci``.
+and runs Rev B's change on top. It began as a trial (``make reva-fix-*``,
+``eco/reva_fix.mk``), outside ``gds``, ``signoff`` and ``ci``.
+
+In the release flow since commit d62bb00
+----------------------------------------
+
+Commit d62bb00 put the fix into ``rtl/`` and made the graft Rev A's final
+stage. The flow synthesizes release 1.0's RTL (``rtl/`` with
+``eco/reva_grant.patch`` taken back out, ``make base-rtl``) and builds
+release 1.0's layout from it (``make base-final``); ``eco/reva_grant.mk``
+then grafts the cone into it (``make final``, results in
+``build/txenc/flow_reva/results/ihp-sg13g2/txenc/reva/``). Rev B's change,
+the sign-off configurations, the views and the own checks take that final
+layout. The targets of the trial became:
+
+==========================  ====================================================
+Trial                       Release flow
+==========================  ====================================================
+``reva-fix-rtl``            ``base-rtl`` (the other way round: ``rtl/`` holds
+                            the fix, the copy is release 1.0's)
+``reva-fix-synth``          ``synth`` of ``rtl/``; ``base_synth`` for the layout
+``reva-fix-cone``           ``reva-cone``
+``reva-fix-eco``            ``final`` (``reva-graft`` for the graft alone)
+``reva-fix-lec``            ``lec-final``
+``reva-fix-lec-cases``      ``lec-base-fails``
+``reva-fix-revb``           ``revb-layout``
+``reva-fix-overflow``       ``reva-overflow``
+``reva-fix-cone-cases``     ``graft-cone-cases``
+==========================  ====================================================
+
+The graft runs at six threads whatever ``THREADS`` is (``GRAFT_THREADS``),
+since the trial's figures were taken at six. On commit d62bb00 in the
+working build, ``make final`` rebuilt release 1.0's layout unchanged
+(``6_final.def`` SHA-256 ``e4002520...``) and the grafted layout byte for
+byte as the trial's (``b360df7d...``); Rev B's change on it gave the same
+figures as below (``6_final.def`` ``af72d4ee...``). ``make ci`` passed in
+9.5 minutes, with the bench of both revisions passing, and ``make
+lec-final`` and ``make lec-revb`` passed. ``make graft-cone-cases`` failed
+on its bad copy as it should (24 s)::
+
+   reva_cone: FAIL: endpoints outside the grant cones differ
+   graft-cone-cases: PASS: the comparison failed on the bad copy
+
+The whole sign-off of the release flow is in runs/release_1_1.rst. The rest
+of this record is the trial as it was run.
 
 All runs were on uncommitted work on top of commit ac64a5e, with Rev A's
 layout of release 1.0 and six threads:
