@@ -10,8 +10,8 @@ cycle. The line card chip carries four copies for its 16 lines.
 
 The block is built in IHP SG13G2 as one flat level, ``txenc``, with twelve
 RM_IHPSG13_1P_2048x64_c2_bm_bist SRAM macros. The plan estimated about 31,000
-cells. Synthesis of the current RTL gives 62,153 logic cells (68,264 with
-buffers and ties, runs/ilv_rates.rst), so the estimate was exceeded,
+cells. Synthesis of the current RTL gives 61,755 logic cells (68,252 with
+buffers and ties, runs/release_1_1.rst), so the estimate was exceeded,
 mostly in the interleaver and the Reed-Solomon encoder (see Mapper width
 below). It runs
 on core_clk at 87.5 MHz (11.428 ns) and has an APB register port on its own
@@ -123,9 +123,10 @@ one pair a cycle, uses each table word over two cycles and fills output slots
 0 and 1 only. Width 4 codes two pairs a cycle and stays in the RTL. The
 measured figures in this specification are those of width 2. The RTL grew
 after the decision, through findings 10 to 14 of the design review and the
-interleaver's full-load change, and now synthesizes to 68,264 cells (62,153
-logic), of which the full-load change added about 3,700 in the interleaver
-(runs/ilv_rates.rst).
+interleaver's full-load change, and synthesized to 68,264 cells (62,153
+logic) for release 1.0, of which the full-load change added about 3,700 in
+the interleaver (runs/ilv_rates.rst). With the chunk-grant fix of release
+1.1 it synthesizes to 68,252 cells (61,755 logic).
 
 The one-cycle recursion
 -----------------------
@@ -2162,4 +2163,13 @@ was kept. Synthesis of the merged RTL (commit 5f2c4af) gives 64,531 cells
 The full-load case of test=interleaver then failed at D = 64 and at D = 39,
 which changed the interleaver's bank order at D = 62 to 64 and doubled its
 write queues and take store (runs/ilv_rates.rst). Synthesis gives 68,264
-cells (62,153 logic cells). That RTL has not been placed.
+cells (62,153 logic cells). That RTL was placed and routed as release 1.0
+(runs/release_1_0.rst).
+
+After release 1.0, finding 24 of the design review changed the bit
+extractor's chunk grant (runs/reset_overlap.rst). Synthesis of that RTL
+gives 68,252 cells (61,755 logic cells). It was not placed afresh: Rev A's
+layout is release 1.0's, built from release 1.0's RTL, with the grant
+registers' new fan-in cone grafted into its routed database
+(runs/reva_grant_eco.rst). The outline, the macros and every cell of
+release 1.0 but one, moved by 0.96 um, stayed in place.

@@ -113,7 +113,10 @@ failed the read-back, each with its own message.
 Other runs on this content
 --------------------------
 
-- ``make ci`` passed in the working build in 9.5 minutes on commit d62bb00.
+- ``make ci`` passed in the working build in 9.5 minutes on commit d62bb00,
+  and ``.ci/run`` passed from a fresh clone of commit eabaa91 with an
+  empty ``HOME`` in 11 min 43 s, beside the release run and the extra-rule
+  DRC run below; its lock check was not applicable there either.
 - ``make mutant-equiv THREADS=2 MUTANT_WALL=2400`` passed on commit d5ac95a
   in 75.6 minutes: 10 proved equal by the equivalence checker; 2, 28 and 30
   left undecided or unequal by it (exit 2, 2 and 1, as in runs/mutants.rst)
