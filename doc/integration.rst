@@ -29,7 +29,9 @@ Revisions and status
      - Sign-off configuration
      - Views
    * - Rev A
-     - The layout of ``rtl/``, from synthesis to GDS
+     - Release 1.0's layout, from synthesis to GDS, with the chunk-grant
+       fix of ``rtl/`` grafted into its routed database (design review,
+       finding 24)
      - ``make gds``
      - ``signoff/txenc.toml``
      - ``make views-reva``
@@ -40,17 +42,21 @@ Revisions and status
      - ``signoff/txenc_revb.toml``
      - ``make views-revb``
 
-Both revisions are signed off (runs/release_1_0.rst). ``make signoff`` builds both from a clean
-checkout, runs the sign-off command on each with the same locked limits, and
-then runs the project's own checks on each. Rev B's configuration adds its
-own targets (a symbol of at most 16,384 cycles, and no cell added, removed,
-resized or moved) and a frozen table that holds it to Rev A's final layout.
-Both gave SIGNOFF PASS in the final run (runs/release_1_0.rst), Rev A
-with 29 checks passed and Rev B with 30, the frozen table included, and every
-own check of each passed. The open items are listed in ``signoff/pending`` and at the
+Both revisions of release 1.1 are signed off (runs/release_1_1.rst).
+``make signoff`` builds both from a clean checkout, runs the sign-off
+command on each with the same locked limits, and then runs the project's own
+checks on each. Rev B's configuration adds its own targets (a symbol of at
+most 16,384 cycles, and no cell added, removed, resized or moved) and a
+frozen table that holds it to Rev A's final layout. Both gave SIGNOFF PASS
+in one ``make signoff`` from a fresh clone (runs/release_1_1.rst), Rev A
+with 28 checks passed and Rev B with 29, the frozen table included, and
+every own check of each passed. Release 1.1 differs from release 1.0 by the
+chunk-grant fix (design review, finding 24), grafted into release 1.0's
+routed database; parts built from release 1.0 need the software workaround
+of the interface description (Erratum of release 1.0). The open items are listed in ``signoff/pending`` and at the
 end of these notes.
 
-.. list-table:: Final layouts, runs/release_1_0.rst
+.. list-table:: Final layouts of release 1.1, runs/release_1_1.rst
    :header-rows: 1
    :widths: 34 16 25 25
 
@@ -60,8 +66,8 @@ end of these notes.
      - Rev B
    * - Setup WNS, slow corner, worst mode
      - at least 0
-     - +0.450 ns, func
-     - +0.450 ns, func
+     - +0.381 ns, func
+     - +0.380 ns, func
    * - Hold WNS, fast corner, worst mode
      - at least 0
      - +0.148 ns, func
@@ -242,9 +248,9 @@ Read-back
      - Every spare cell matches its kind, and the chains traced through the
        netlist match the lengths and ends that the stitching logged
 
-``make views`` ran on both final layouts after their sign-off runs
-(runs/release_1_0.rst). The read-back of each revision's views gave, in
-the func mode, +0.777 ns setup at the slow corner and +0.134 ns hold at the
+``make views`` ran on both final layouts of release 1.1 after their sign-off
+runs (runs/release_1_1.rst). The read-back of each revision's views gave, in
+the func mode, +0.780 ns setup at the slow corner and +0.134 ns hold at the
 fast one, and in the shift mode +15.67 ns and +0.134 ns, with no arc out of
 order across the corners; the figures are the flow's extraction, not
 sign-off's. Three of the checks were seen
@@ -874,8 +880,8 @@ Open items
 ==========
 
 * The kit's extra DRC rules, which whole sign-off runs leave out at this
-  size, and sign-off's release run of either configuration have not
-  finished on the final layouts (runs/release_1_0.rst).
+  size, passed on release 1.1's Rev A and were not run on its Rev B, whose
+  run takes about five hours (runs/release_1_1.rst).
 * Global routing still overflows, mostly in the west column beside
   interleaver bank 2, where the Reed-Solomon encoder's XOR network runs north
   and south. Detailed routing clears it. Seven runs against it are in

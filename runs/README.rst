@@ -119,6 +119,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `reva_grant_eco`_ B      uncommitted  Rev B change         +0.780    0.00       +0.134    --        --          0    68,264 (62,153)
 `release_1_1`_ A         d5ac95a      make signoff         +0.381    0.00       +0.148    465       7.374       0    68,252 (61,755)
 `release_1_1`_ B         d5ac95a      make signoff         +0.380    0.00       +0.148    465       7.374       0    68,269 (61,693)
+`release_1_1`_ extra A   d5ac95a      extra DRC rules      --        --         --        --        7.374       0    68,252 (61,755)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst

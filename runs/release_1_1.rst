@@ -110,6 +110,64 @@ setup (slow) and +0.134 ns hold (fast), shift at +15.67 ns and +0.134 ns;
 these are the flow's extraction, not sign-off's. The four bad abstracts
 failed the read-back, each with its own message.
 
+Release run
+-----------
+
+``signoff run --release`` then ran in the same clone on both
+configurations, one after the other, each with its own ``--out``
+(``build/release/txenc`` and ``build/release/txenc_revb``), at 8 jobs. A
+release runs every check and compares the figures with ``runs/signoff.csv``,
+which the ``make signoff`` run had just written:
+
+.. code-block:: text
+
+   Rev A, 51 min:
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS txenc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   Rev B, 56 min:
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS txenc_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Both release runs gave SIGNOFF PASS. They leave out the kit's extra DRC
+rules above 10,000 cells, as every whole run does (next section).
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran once on Rev A's release layout, with ``signoff
+run signoff/txenc_drc_extra.toml --only drc -j 3 -D layout=FOLDER`` and an
+``--out`` of its own, ``patience = 6``. FOLDER held copies of the grafted
+``6_final.def`` and ``6_final.gds`` that the trial's build had made, since
+the run had to start before the release flow existed to finish in the
+session; it ran beside ``make signoff``, the release runs and CI. The DEF
+is byte for byte Rev A's of the clean build (``b360df7d...``), and
+``scripts/gds_records.py``, which hashes a GDS record stream without the
+dates of its headers, gives that GDS and the clean build's the same hash
+(``4144a196...``, 16,405,221 records). The script gives release 1.0's Rev A
+another hash and fails, and it fails on a truncated copy.
+
+.. code-block:: text
+
+   txenc_drc_extra, Rev A of release 1.1 (19,124 s, 5 h 19 min):
+   PASS  gds/wires  0 shapes of the database are missing from the GDS
+   PASS  gds/cells  0 cells differ between the GDS and the database
+   PASS  deck       ran 862 KLayout rules; markers in .../drc_extra_reva/drc
+   figures: drc_violations=0
+   SIGNOFF PARTIAL txenc_drc_extra (not signed off): 1 passed; not run: (every other check)
+
+The verdict line reads PARTIAL because ``--only drc`` runs one check; the
+drc check itself passed, with every rule of the deck and no marker. The six
+parts ran flat on three jobs; one of the two long ones took 16,713 s and the other ended the run.
+
+Rev B's extra-rule run was not made for release 1.1. A run takes about
+five hours at three jobs and up to some 15 GB, and a second one beside Rev
+A's and the sign-off runs of ``make signoff`` would have taken the machine's
+47 GB; after ``make signoff`` there was no longer time for five hours.
+Release 1.0's Rev B passed all 862 rules, and release 1.1's Rev B differs
+from release 1.1's Rev A only in Metal1 and above (``make
+check-base-layers``), as release 1.0's did from its Rev A. That is an
+argument, not a run, so Rev B's extra rules stay open for release 1.1.
+
 Other runs on this content
 --------------------------
 
