@@ -39,7 +39,7 @@ Rev A
 .. code-block:: text
 
    SIGNOFF PASS txenc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-   N/A   lock   there is no ../shared/lock, so nothing was compared
+   N/A   lock   (no lock beside the clone to compare with; line shortened here)
    slack setup/func/slow_1p08V_125C 0.38077 ns, u_regs.line_en[1]$_DFFE_PP0P_/Q to u_bitx.grant_line[0]$_DFFE_PP0P_/D
    slack hold/func/fast_1p32V_m40C 0.148 ns; setup/shift/slow 15.585 ns
    electrical 0 pins over (worst slew 2.438 of 2.507 ns, load 287.9 of 300 fF, fanout 8 of 8)
