@@ -1,9 +1,9 @@
 # Umnak-TXENC build: synthesis, floorplan and placement, and the checks of CI
 #
-# Rev A's layout is release 1.0's with the chunk-grant fix of release 1.1
-# grafted into its routed database: the flow synthesizes, places and routes
-# release 1.0's RTL (rtl/ with eco/reva_grant.patch taken back out, in
-# BASE_RTL), and eco/reva_grant.mk grafts the logic that rtl/ changed.
+# Rev A's layout is built in two steps: the flow synthesizes, places and
+# routes release 1.0's RTL (rtl/ with eco/reva_grant.patch taken back out, in
+# BASE_RTL), the base layout, and eco/reva_grant.mk grafts into its routed
+# database the logic that the chunk-grant fix of release 1.1 changed.
 
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +16,7 @@ BASE_SYNTH := $(BUILD)/base_synth
 FLOW_WORK := $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/txenc/base
 KEYS := $(BUILD)/keys
-# Rev A's final layout: release 1.0's (RESULTS) with the graft
+# Rev A's final layout: the base layout (RESULTS) with the graft
 REVA_FLOW_WORK := $(BUILD)/flow_reva
 REVA_RESULTS := $(REVA_FLOW_WORK)/results/ihp-sg13g2/txenc/reva
 
@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/txenc_func.sdc flow/parasitics.tcl flow
   flow/pdn.tcl flow/export.tcl flow/status_hooks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/apb_strip.tcl flow/streets.tcl flow/scan_stitch.tcl flow/spares.tcl flow/keepout_registers.tcl flow/clock_root.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/txenc_func.sdc flow/clock_trunk.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/routing_layers.tcl flow/route_capacity.tcl tools/routed_repair.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/routing_layers.tcl flow/route_capacity.tcl flow/pdn.tcl tools/routed_repair.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 
 # Synthesis of a list of files: $(1) output folder, $(2) files
@@ -152,8 +152,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-# Final database, DEF, netlist and parasitics of release 1.0's layout, the
-# base of the graft
+# Final database, DEF, netlist and parasitics of the base layout
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
@@ -288,10 +287,9 @@ check-clock: $(CLOCK_RESULTS)/6_final.odb
 	CLOCK_DB=$(CLOCK_RESULTS)/6_final.odb CLOCK_SDC=flow/txenc_func.sdc CLOCK_LIBS="$(CLOCK_LIBS)" \
 	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(BUILD)/$(CLOCK_OUT_NAME).json $(LAYOUT_RUN) scripts/clock_report.tcl
 
-# Flow slack against sign-off's on the same endpoints of release 1.0's final
-# layout, the base of the graft: setup at the slow corner, hold at the fast
-# one, with the cells that the routed repair added (SLACK_SIGNOFF must be a
-# sign-off run of that layout)
+# Flow slack against sign-off's on the same endpoints of the base layout:
+# setup at the slow corner, hold at the fast one, with the cells that the
+# routed repair added (SLACK_SIGNOFF must be a sign-off run of that layout)
 SLACK_SIGNOFF ?= build/signoff/txenc
 SLACK_OUT ?= $(BUILD)/slack_compare
 
@@ -400,7 +398,7 @@ include eco/revb.mk
 # Rev B layout
 include eco/revb_layout.mk
 
-# Rev A: the chunk-grant fix grafted into release 1.0's routed database
+# Rev A: the chunk-grant fix grafted into the base layout's routed database
 include eco/reva_grant.mk
 
 # Hand-off views of both revisions, each in a folder of its own

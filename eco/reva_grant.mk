@@ -1,6 +1,6 @@
 # Rev A's final layout: the chunk-grant fix of release 1.1 (design review,
-# finding 24) grafted into release 1.0's routed database, which the flow
-# builds from release 1.0's RTL in RESULTS. The graft keeps that placement
+# finding 24) grafted into the routed database of the base layout, which the
+# flow builds from release 1.0's RTL in RESULTS. The graft keeps that placement
 # and routing; it adds the grant registers' new fan-in cone, removes the old
 # one and routes the changed nets. Included by the Makefile after
 # eco/revb_layout.mk; REVA_FLOW_WORK and REVA_RESULTS are set in the Makefile.
@@ -28,7 +28,7 @@ $(REVA_RESULTS)/graft_cone.tcl: $(BASE_SYNTH)/txenc.v $(SYNTH_DIR)/txenc.v $(RES
 	python3 eco/reva_cone.py --old $(BASE_SYNTH)/txenc.v --new $(SYNTH_DIR)/txenc.v --layout $(RESULTS)/6_final.v \
 	  --liberty $(REVA_CONE_LIBS) --tcl $@ --report $(REVA_REPORTS)/cones.json
 
-# The graft on release 1.0's final database, run again only when the content
+# The graft on the base layout's final database, run again only when the content
 # of its inputs changed
 $(KEYS)/reva_graft.key: $(RESULTS)/6_final.odb $(REVA_RESULTS)/graft_cone.tcl FORCE
 	$(call key,$@,$(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(REVA_RESULTS)/graft_cone.tcl \
@@ -47,12 +47,12 @@ $(REVA_RESULTS)/6_1_fill.odb: $(KEYS)/reva_graft.key
 
 reva-graft: $(REVA_RESULTS)/6_1_fill.odb
 
-# Final database, DEF, netlist and parasitics, written as release 1.0's were
+# Final database, DEF, netlist and parasitics, written as the base layout's were
 $(REVA_RESULTS)/6_final.odb: $(REVA_RESULTS)/6_1_fill.odb
 	cp $(REVA_RESULTS)/6_1_fill.sdc $(REVA_RESULTS)/6_final.sdc
 	$(REVA_FLOW) do-6_report
 
-# GDS by the flow's merge, with the fill of release 1.0
+# GDS by the flow's merge, with the base layout's fill
 $(REVA_RESULTS)/6_final.gds: $(REVA_RESULTS)/6_final.odb
 	$(REVA_FLOW) do-gds
 
@@ -83,7 +83,7 @@ graft-cone-cases: $(RESULTS)/6_final.odb $(BASE_SYNTH)/txenc.v $(BASE_RTL)/rtl/t
 	  || { echo "graft-cone-cases: transit_valid is not among the differing endpoints"; exit 1; }
 	@echo "graft-cone-cases: PASS: the comparison failed on the bad copy"
 
-# Global-route overflow of release 1.0's layout and of Rev A's, each routed
+# Global-route overflow of the base layout and of Rev A's, each routed
 # afresh with the flow's settings
 reva-overflow: $(REVA_RESULTS)/6_final.odb
 	for name in base reva; do \

@@ -8,6 +8,23 @@
 
 proc join_apb_strip {} {
   set block [ord::get_db_block]
+
+  # Strip taken away for the clock tree (clock_trunk.tcl), put back with its
+  # box and members, so that the tree's buffers in it join below
+  if {[info exists ::apb_strip_box] && [$block findRegion apb_logic] eq "NULL"} {
+    set region [odb::dbRegion_create $block apb_logic]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$::apb_strip_box
+    set group [odb::dbGroup_create $region apb_logic]
+    foreach name $::apb_strip_members {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+    puts "regions: APB strip put back with [llength [$group getInsts]] of its [llength $::apb_strip_members] cells"
+  }
+
   set group [$block findGroup apb_logic]
   set region [$block findRegion apb_logic]
   if {$group eq "NULL" || $region eq "NULL"} {

@@ -158,3 +158,16 @@ if {[info exists ::env(NET_LAYERS_TCL)]} {
 set tap_nets [lmap {node tap} $taps { [lindex $tap 2] getName }]
 lappend tap_nets [[[$block findBTerm apb_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tap_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew 0.4]
+
+# APB strip opened to the apb_clk tree
+# The tree builder puts no cell into a region whose group it is not in, and
+# the keep-out lies south of the strip, so it placed every apb_clk buffer in
+# the corridor and above bank 3, far from the registers, and their nets
+# crowded the strip's west end. The region is taken away while the tree is
+# built, and the next legalization puts it back (apb_strip.tcl).
+set strip [$block findRegion apb_logic]
+set strip_box [lindex [$strip getBoundaries] 0]
+set ::apb_strip_box [list [$strip_box xMin] [$strip_box yMin] [$strip_box xMax] [$strip_box yMax]]
+set ::apb_strip_members [lmap inst [[$block findGroup apb_logic] getInsts] { $inst getName }]
+odb::dbGroup_destroy [$block findGroup apb_logic]
+odb::dbRegion_destroy $strip

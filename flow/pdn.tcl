@@ -19,7 +19,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 18.9 -spacing 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Via stacks from the rails to the straps
+# At the floorplan each stack is as wide as its strap, twelve cuts. Built
+# again for routing (route_capacity.tcl), it takes two: the wide stacks stand
+# at every second rail under every strap and close about 13% of the Metal2
+# and Metal4 tracks to wires running north and south, while a two-cut stack
+# closes one or two. A stack carries a few microamperes, far below the cuts'
+# limit.
+if {[info exists ::routing_grid]} {
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+} else {
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+}
 
 # SRAM grid
 # The macros bring VDD!, VDDARRAY! and VSS! up as north-south Metal4 stripes.
