@@ -25,8 +25,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 18.9 -
 # again for routing (route_capacity.tcl), it takes two: the wide stacks stand
 # at every second rail under every strap and close about 13% of the Metal2
 # and Metal4 tracks to wires running north and south, while a two-cut stack
-# closes one or two. A stack carries a few microamperes, far below the cuts'
-# limit.
+# closes one or two. A stack carries a few microamperes, and the technology
+# LEF allows 0.4 mA a cut on Via1 to Via4.
 if {[info exists ::routing_grid]} {
   add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 } else {
