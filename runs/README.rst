@@ -120,6 +120,23 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `release_1_1`_ A         d5ac95a      make signoff         +0.381    0.00       +0.148    465       7.374       0    68,252 (61,755)
 `release_1_1`_ B         d5ac95a      make signoff         +0.380    0.00       +0.148    465       7.374       0    68,269 (61,693)
 `release_1_1`_ extra A   d5ac95a      extra DRC rules      --        --         --        --        7.374       0    68,252 (61,755)
+`grt_via_stacks`_ p1     uncommitted  global route probe   --        --         --        488       --          --   68,264 (62,153)
+`grt_via_stacks`_ p2     uncommitted  global route probe   --        --         --        138       --          --   68,264 (62,153)
+`grt_via_stacks`_ p3     uncommitted  global route probe   --        --         --        160       --          --   68,264 (62,153)
+`grt_via_stacks`_ p4     uncommitted  global route probe   --        --         --        323       --          --   68,264 (62,153)
+`grt_via_stacks`_ p5     uncommitted  global route probe   --        --         --        145       --          --   68,264 (62,153)
+`grt_via_stacks`_ 1      4e6bb71      global route         +0.75     0.00       +0.15     135       7.341       --   68,264 (62,153)
+`grt_via_stacks`_ 2      uncommitted  global route         +0.66     0.00       +0.15     366       7.328       --   68,264 (62,153)
+`grt_via_stacks`_ 3      uncommitted  global route         +0.64     0.00       +0.15     1,340     7.327       --   68,264 (62,153)
+`grt_via_stacks`_ 4      uncommitted  global route         +0.78     0.00       +0.15     10,680    7.326       --   68,252 (61,755)
+`grt_via_stacks`_ 5      uncommitted  global route         +0.50     0.00       +0.15     4,778     7.329       --   68,252 (61,755)
+`grt_via_stacks`_ 5s2    uncommitted  global route         +0.67     0.00       +0.15     5,333     7.326       --   68,252 (61,755)
+`grt_via_stacks`_ 5s3    uncommitted  global route         +0.63     0.00       +0.15     4,100     7.327       --   68,252 (61,755)
+`grt_via_stacks`_ 5s4    uncommitted  global route         +0.71     0.00       +0.15     5,219     7.345       --   68,252 (61,755)
+`grt_via_stacks`_ 6      uncommitted  global route         +0.25     0.00       +0.15     3,967     7.343       --   68,252 (61,755)
+`grt_via_stacks`_ 7      uncommitted  global route         +0.50     0.00       +0.15     4,778     7.329       --   68,252 (61,755)
+`grt_via_stacks`_ 8      uncommitted  global route (fail)  --        --         --        195,316   7.375       --   68,252 (61,755)
+`grt_via_stacks`_ 9      uncommitted  global route (fail)  --        --         --        130,750   7.408       --   68,252 (61,755)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -160,3 +177,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _reset_overlap: reset_overlap.rst
 .. _reva_grant_eco: reva_grant_eco.rst
 .. _release_1_1: release_1_1.rst
+.. _grt_via_stacks: grt_via_stacks.rst
