@@ -505,3 +505,74 @@ directed run of finding 13, failed on the RTL of both revisions of release
        staged, must run at the next strobe. Failed on both revisions of
        release 1.0 (runs/reset_overlap.rst); passes on release 1.1
        (runs/reva_grant_eco.rst, runs/release_1_1.rst).
+
+Review of release 1.2's routing changes
+=======================================
+
+Release 1.2 builds the rails' via stacks again with two cuts before global
+routing and lets the tree builder into the APB strip (runs/grt_via_stacks.rst).
+A fresh review, given only the requirements, the plan, the specification's
+sections on the power grid, clock tree and routing, the run record and the
+changed scripts, reported the findings below. None was a
+fault of the grid's electrical design: at 73.5 mW a stack carries 2.6 to
+4.8 uA, against 0.4 mA a cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 25
+     - The change moves Rev A's tree cells and, at the tree's legalization,
+       other cells, so release 1.2's Rev A differs from release 1.1's below
+       Metal1, while the hand-off still described release 1.1. A Rev B built
+       from this checkout is no metal-only change of release 1.1's masks.
+     - high
+     - Release 1.2 is a full-mask revision of Rev A, signed off whole, with
+       its own views; its Rev B is the metal-only change of release 1.2's
+       Rev A. The integration notes and the README say so.
+     - runs/release_1_2.rst: ``make signoff`` on both revisions, Rev B's
+       frozen table and ``make check-base-layers`` against release 1.2's
+       Rev A.
+   * - 26
+     - The graft, Rev B's change and the overflow probe source the same
+       routing hook on routed databases, so each ripped up and built the
+       whole grid again under finished signal routes. A difference in the
+       rebuilt shapes would have overlapped the routes without an error.
+     - medium
+     - The hook builds the grid again only while its rail stacks are wider
+       than two cuts, and checks both nets' connectivity after it.
+     - The three final DEFs were the same bytes with and without the guard
+       (runs/grt_via_stacks.rst); the connectivity check stopped on a
+       routed database with 2,000 rail stacks removed.
+   * - 27
+     - The two-cut stacks and their narrow Metal2 to Metal5 pads had no DRC
+       or LVS result.
+     - medium
+     - None needed in the design; the checks were run.
+     - runs/release_1_2.rst: sign-off's main DRC rules and LVS on both
+       revisions. The kit's extra rules were not run on release 1.2.
+   * - 28
+     - The specification said the static drop had not been measured, and
+       the run record gave one drop figure without its rail.
+     - low
+     - Both rails' figures are in the specification (Power grid).
+     - runs/release_1_2.rst, sign-off's IR check.
+   * - 29
+     - With the strip's region away during the tree, a core_clk tree buffer
+       placed in the strip would join its group when the region is put
+       back.
+     - low
+     - None: the final DEF has no core_clk tree cell in the strip. A check
+       in the flow for it was not added.
+     - runs/grt_via_stacks.rst, the final DEF's cells in the strip.
+   * - 30
+     - The specification gave 75 apb_clk buffers in the strip, where 64 of
+       the 75 lie in it.
+     - low
+     - Corrected.
+     - runs/grt_via_stacks.rst.

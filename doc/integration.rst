@@ -42,21 +42,31 @@ Revisions and status
      - ``signoff/txenc_revb.toml``
      - ``make views-revb``
 
-Both revisions of release 1.1 are signed off (runs/release_1_1.rst).
+Both revisions of release 1.2 are signed off (runs/release_1_2.rst).
 ``make signoff`` builds both from a clean checkout, runs the sign-off
 command on each with the same locked limits, and then runs the project's own
 checks on each. Rev B's configuration adds its own targets (a symbol of at
 most 16,384 cycles, and no cell added, removed, resized or moved) and a
 frozen table that holds it to Rev A's final layout. Both gave SIGNOFF PASS
-in one ``make signoff`` from a fresh clone (runs/release_1_1.rst), Rev A
+in one ``make signoff`` from a fresh clone (runs/release_1_2.rst), Rev A
 with 28 checks passed and Rev B with 29, the frozen table included, and
-every own check of each passed. Release 1.1 differs from release 1.0 by the
-chunk-grant fix (design review, finding 24), grafted into release 1.0's
-routed database; parts built from release 1.0 need the software workaround
-of the interface description (Erratum of release 1.0). The open items are listed in ``signoff/pending`` and at the
-end of these notes.
+every own check of each passed.
 
-.. list-table:: Final layouts of release 1.1, runs/release_1_1.rst
+Release 1.2 is a full-mask revision of Rev A. It keeps the RTL and the
+placement of release 1.1, builds the apb_clk tree inside the APB strip and
+routes with two-cut via stacks under the TopMetal1 straps
+(runs/grt_via_stacks.rst). Its layers below Metal1 therefore differ from
+release 1.1's: the apb_clk tree has 75 buffers in place of 555, and the
+tree's legalization shifted other cells by a few micrometres. Its Rev B is
+the metal-only change of release 1.2's Rev A. A chip that has taken release
+1.1's Rev A masks takes release 1.1's Rev B with them. Release 1.1 differs
+from release 1.0 by the chunk-grant fix (design review, finding 24),
+grafted into the routed database of release 1.0's RTL; parts built from
+release 1.0 need the software workaround of the interface description
+(Erratum of release 1.0). The open items are listed in ``signoff/pending``
+and at the end of these notes.
+
+.. list-table:: Final layouts of release 1.2, runs/release_1_2.rst
    :header-rows: 1
    :widths: 34 16 25 25
 
@@ -66,38 +76,38 @@ end of these notes.
      - Rev B
    * - Setup WNS, slow corner, worst mode
      - at least 0
-     - +0.381 ns, func
-     - +0.380 ns, func
+     - +0.328 ns, func
+     - +0.328 ns, func
    * - Hold WNS, fast corner, worst mode
      - at least 0
-     - +0.148 ns, func
-     - +0.148 ns, func
+     - +0.151 ns, func
+     - +0.151 ns, func
    * - core_clk insertion delay, sign-off's clocks check, mean over the
        register clock pins
      - 3.0 ns
-     - 1.935 ns
-     - 1.935 ns
+     - 1.945 ns
+     - 1.945 ns
    * - core_clk skew, sign-off's clocks check
      - 0.6 ns
-     - 0.353 ns
-     - 0.353 ns
+     - 0.292 ns
+     - 0.292 ns
    * - core_clk latest arrival and skew over register and SRAM clock pins,
        ``make check-clock``
      - 3.0 and 0.6 ns
-     - 2.151 and 0.297 ns
-     - 2.151 and 0.297 ns
+     - 2.171 and 0.354 ns
+     - 2.171 and 0.354 ns
    * - Static IR drop, VDD and VSS
      - 3% of the supply on each rail
-     - 0.141% and 0.168%
-     - 0.141% and 0.168%
+     - 0.143% and 0.114%
+     - 0.142% and 0.114%
    * - Power of the final netlist on the bench's workload
      - none
-     - 73.5 mW
-     - 73.5 mW
+     - 69.2 mW
+     - 69.2 mW
    * - Spare cells, share of the cell area and farthest cell from a spare of
        some kind, ``make check-spares``
      - about 2%, 100 um
-     - 1.86%, 92.2 um (NAND2)
+     - 1.88%, 92.5 um (NAND2)
      - Rev A's cells, each in its place
    * - Placement and layers below Metal1 against Rev A,
        ``make check-base-layers``
@@ -248,19 +258,20 @@ Read-back
      - Every spare cell matches its kind, and the chains traced through the
        netlist match the lengths and ends that the stitching logged
 
-``make views`` ran on both final layouts of release 1.1 after their sign-off
-runs (runs/release_1_1.rst). The read-back of each revision's views gave, in
-the func mode, +0.780 ns setup at the slow corner and +0.134 ns hold at the
-fast one, and in the shift mode +15.67 ns and +0.134 ns, with no arc out of
-order across the corners; the figures are the flow's extraction, not
-sign-off's. Three of the checks were seen
+``make views`` ran on both final layouts of release 1.2 after their sign-off
+runs (runs/release_1_2.rst). The read-back of each revision's views gave, in
+the func mode, +0.767 ns setup at the slow corner and +0.091 ns hold at the
+fast one, and in the shift mode +16.09 ns and +0.090 ns, with no arc out of
+order across the corners; the figures rest on the layout tool's nominal
+extraction, not on sign-off's. Three of the checks were seen
 to fail on the first build of the views (runs/views_first.rst): the spare
 map on a DEF whose spare holds the wrong cell
 (``tests/cases/spare_map_bad.def``, an AOI21 spare holding an OAI21) and on
 one with no spares, the model check on a slow view renamed as the fast one,
 and the constraint read-back on a copy that still called a sign-off
-procedure. These were run by hand. The abstract check has not yet been seen
-to fail on a bad input. Not run on either revision: a chip-level trial that
+procedure. These were run by hand. The abstract check fails on four bad
+abstracts (``make views-abstract-cases``, run by ``make signoff``). Not run
+on either revision: a chip-level trial that
 routes around the abstract, timing of the models against the flat netlist,
 LVS of ``txenc.v`` against the GDS, and sign-off on the views themselves.
 
@@ -394,13 +405,12 @@ the tree builder below its ten taps (see the specification, section Clock
 tree). Rev B keeps the tree as it is, since the spare flops that it takes
 were on clock leaves already.
 
-The figures below were measured on the routed layout of the earlier
-floorplan (runs/clock_signoff.rst). The two checks count different things.
-Sign-off takes the mean arrival and the skew over the register clock pins.
-``make check-clock`` takes the latest arrival over the register and SRAM
-clock pins, with the 5% late derate, on the parasitics that sign-off
-extracted at the slow corner. Each register's arrival in the script is 1.05
-times sign-off's, so the two agree.
+The figures below are those of release 1.2's Rev A (runs/release_1_2.rst).
+The two checks count different things. Sign-off takes the mean arrival and
+the skew over the register clock pins. ``make check-clock`` takes the latest
+arrival over the register and SRAM clock pins, with the 5% late derate, on
+the parasitics that sign-off extracted at the slow corner. Each register's
+arrival in the script is 1.05 times sign-off's, so the two agree.
 
 .. list-table:: core_clk, slow corner
    :header-rows: 1
@@ -411,22 +421,21 @@ times sign-off's, so the two agree.
      - Skew
      - Run
    * - Sign-off's clocks check, register clock pins
-     - 1.900 ns, mean
-     - 0.288 ns
-     - runs/clock_signoff.rst
+     - 1.945 ns, mean
+     - 0.292 ns
+     - runs/release_1_2.rst
    * - ``make check-clock``, register and SRAM clock pins
-     - 2.153 ns, latest
-     - 0.428 ns
-     - runs/clock_signoff.rst
+     - 2.171 ns, latest
+     - 0.354 ns
+     - runs/release_1_2.rst
 
-The SRAM clock pins arrive earliest (1.725 ns at interleaver bank 3 in that
-run), which is why the script's skew is the larger. The final figures of both
-revisions come from the final sign-off run (see Revisions and status). The
-chip should take the block's latency from its timing models rather than from
+The SRAM clock pins arrive earliest (1.817 ns at interleaver bank 1), which
+is why the script's skew is the larger; over the registers alone it gives
+0.307 ns. Rev B's figures are the same, since its tree is Rev A's. The chip
+should take the block's latency from its timing models rather than from
 these figures or the plan's estimate of 2.4 ns. The slow model of Rev A
-gives a core_clk clock tree path of 1.912 ns at most and 1.617 ns at least
-(1.283 and 1.064 ns typical, 0.935 and 0.737 ns fast), and Rev B's the same,
-since its tree is Rev A's.
+gives a core_clk clock tree path of 1.997 ns at most and 1.630 ns at least
+(1.316 and 1.055 ns typical, 0.939 and 0.719 ns fast), and Rev B's the same.
 
 
 Ports, budgets and constraints
@@ -562,8 +571,9 @@ the same in both revisions.
        Their centres lie at x = 34.26 um (VSS) and 59.26 um (VDD) and then
        every 75.6 um across the die.
    * - Cell rails
-     - Metal1, joined to the TopMetal1 straps by via stacks at every
-       crossing. The cell area has no Metal5 straps.
+     - Metal1, joined to the TopMetal1 straps by via stacks of two cuts,
+       under each strap at every rail of its net. The cell area has no Metal5
+       straps.
    * - Macros
      - Metal5 straps east-west over each macro, 2.2 um wide every 30 um,
        joined to the macro's Metal4 stripes below and to TopMetal1 above.
@@ -880,12 +890,17 @@ Open items
 ==========
 
 * The kit's extra DRC rules, which whole sign-off runs leave out at this
-  size, passed on release 1.1's Rev A and were not run on its Rev B, whose
-  run takes about five hours (runs/release_1_1.rst).
-* Global routing still overflows, mostly in the west column beside
-  interleaver bank 2, where the Reed-Solomon encoder's XOR network runs north
-  and south. Detailed routing clears it. Seven runs against it are in
-  runs/grt_west_column.rst, and it stays listed in ``signoff/pending``.
+  size, were not run on release 1.2's layouts, whose runs take about five
+  hours each. They passed on release 1.0's layouts and on release 1.1's
+  Rev A (runs/release_1_1.rst). On release 1.1's Rev B the run was stopped
+  after 3 h 40 min to make room for release 1.2's release runs, with four of
+  its six parts (the latch-up rules LU.a, LU.d and LU.d1, and the metal
+  rules) finished without a marker and the two longest not finished
+  (runs/release_1_2.rst).
+* Global routing still overflows by 135 tracks, mostly in S2 where it meets
+  the first channel. Detailed routing clears it. The runs against it are in
+  runs/grt_west_column.rst, runs/grt_hot_spots.rst and
+  runs/grt_via_stacks.rst, and it stays listed in ``signoff/pending``.
 * Not run for the views of either revision: sign-off on the views, a
   chip-level trial route around the abstract, timing of the models against
   the flat netlist, and LVS of ``txenc.v`` against the GDS.

@@ -1357,8 +1357,8 @@ The grid as built (``flow/pdn.tcl``) is:
        TopMetal1
    * - Vias
      - Cell area
-     - Via stacks from the Metal1 rails to the TopMetal1 straps at every
-       crossing
+     - Via stacks from the Metal1 rails to the TopMetal1 straps, under each
+       strap at every rail of its net, two cuts wide
 
 VDDARRAY! joins VDD. There is no ring. The chip's grid lands on the TopMetal1
 straps.
@@ -1371,10 +1371,24 @@ The cell area therefore has no Metal5, and its rails reach TopMetal1 through
 the via stacks. This also leaves Metal5 to the signals between and over the
 macros, the only layer on which wires can cross a macro.
 
+The grid generator first made each via stack as wide as its strap, twelve
+cuts with Metal2 to Metal5 pads 5 um wide. With a stack at every second rail
+(7.56 um), the ten Metal2 and Metal4 tracks under each strap could not carry
+a wire north or south, which took about 13% of the vertical tracks of the
+whole core. A stack carries a few microamperes, so two cuts are ample, and
+with two the global router's Metal2 capacity rose by 13% and the vertical
+overflow all but vanished (runs/grt_via_stacks.rst). The floorplan still
+builds the wide stacks, and the grid is built again with two-cut stacks just
+before global routing (``flow/route_capacity.tcl``), which then checks that
+both nets are connected. The placer's estimate of
+the routes thus keeps the reserve it had in release 1.0, and the placement
+stage gives release 1.0's placed DEF. Built narrow from the floorplan on,
+the grid moved the RS encoder beside bank 0, where it overflowed again.
+
 The static drop must be at most 3% of the supply on each rail, and all of it
-belongs to this level because the block is flat. It has not been measured.
-The routed layout exists, but sign-off's grid and IR checks have not been run
-on it (runs/route_first.rst).
+belongs to this level because the block is flat. Sign-off's IR check, with
+the chip's supply on the TopMetal1 straps, gives 0.143% on VDD (1.71 mV) and
+0.114% on VSS on release 1.2's Rev A (runs/release_1_2.rst).
 
 Clock tree
 ----------
@@ -1433,13 +1447,16 @@ Below the taps the tree builder works on the ten tap nets and on apb_clk
 only, with clusters of at most 8 sinks for the library's fanout limit of 8
 and a skew bound of 0.4 ns. apb_clk gets a tree of its own from its pin.
 The plan placed that tree over the APB strip, but the tree builder puts no
-cell into the strip's exclusive region, so in release 1.0 its 555 buffers
-stand in the corridor and the row above bank 3, up to 1.7 mm from the
-registers, with 2.0 to 2.16 ns of latency and 791 ps of slew at the slowest
-register. That meets the 20 ns period and every limit that sign-off checks,
-and it causes the global-routing overflow at the strip's west end. Taking
-the region away while the tree is built gives 75 buffers in the strip and
-1.16 to 1.18 ns (runs/grt_hot_spots.rst), for the next full-mask revision.
+cell into a region whose group the cell is not in. In release 1.0 its 555
+buffers therefore stood in the corridor and the row above bank 3, up to
+1.7 mm from the registers, with 2.0 to 2.16 ns of latency, and their nets
+caused the global-routing overflow at the strip's west end. Since release
+1.2 the region is taken away while the tree is built
+(``flow/clock_trunk.tcl``) and put back at the next legalization, where the
+tree's buffers in the strip join it (``flow/apb_strip.tcl``). The tree then
+has 75 buffers, 64 of them in the strip, and 1.16 to 1.18 ns of latency
+(runs/grt_hot_spots.rst). No core_clk tree cell lies in the strip
+(runs/grt_via_stacks.rst).
 
 The taps sit two to six repeaters deep in the trunk, and the tree builder
 balances each tap's tree alone. Without correction the taps kept their
@@ -1473,27 +1490,26 @@ corner: with 0.1 ns the first routed layout kept only 24 ps at sign-off.
      - Skew
      - Run
    * - Sign-off's clocks check, own extraction, register clock pins. Clock
-       slew 75 ps against 150 ps.
-     - 1.93 ns, mean
-     - 0.33 ns
-     - runs/route_first.rst
-   * - ``scripts/clock_report.tcl``, the layout tool's extraction, register
-       and SRAM clock pins
-     - 1.53 ns, latest
-     - 0.46 ns
-     - runs/route_first.rst
+       slew 66 ps against 150 ps.
+     - 1.945 ns, mean
+     - 0.292 ns
+     - runs/release_1_2.rst
+   * - ``make check-clock``, sign-off's slow-corner parasitics with the 5%
+       late derate, register and SRAM clock pins
+     - 2.171 ns, latest
+     - 0.354 ns
+     - runs/release_1_2.rst
    * - ``scripts/clock_report.tcl`` after the tree, placement parasitics
      - 2.34 ns, latest
      - 0.35 ns
      - runs/cts_trunk.rst, run 2
 
-Both routed measurements pass. They differ in two ways. The script counts the
-twelve SRAM clock pins too, and the earliest of them (1.07 ns at interleaver
-bank 1) sets its skew, while sign-off counts register clock pins only. The
-script's latest arrival also lies below sign-off's mean, so the layout tool's
-extraction reads the clock wires lighter than sign-off's does. We take
-sign-off's figures as binding. The latest register arrival is at most the
-mean plus the skew, so by sign-off's extraction it is at most 2.26 ns.
+Both routed measurements pass. They differ in what they count. The script
+counts the twelve SRAM clock pins too, and the earliest of them (1.817 ns at
+interleaver bank 1) sets its skew, while sign-off counts register clock pins
+only; over the registers alone the script gives 0.307 ns. The script's
+arrivals also carry the 5% late derate. We take sign-off's figures as
+binding.
 
 The plan's budget for the insertion delay, from the slow Liberty, is:
 
@@ -1549,18 +1565,23 @@ region's adjustment on top of the layer's, and Metal2 lost 30,000 tracks (run
 5 of runs/grt_channels.rst). The clock trunk is routed with its double-width
 rule on Metal4 and Metal5, with short Metal2 and Metal3 pieces at the pins.
 
-Global routing still leaves overflow, in the west column beside and above
-interleaver bank 2, where the RS encoder's parity update (an XOR network of
-some 6,000 gates with few registers) runs its wires north and south on
-Metal2 and Metal4. The framer pins between S1 and S2, a placement density of
-0.55 and a routing target of 0.9 in the placer took it from 2,196 to 975
-tracks, and holding the encoder elsewhere made it far worse
-(runs/grt_west_column.rst). Our rule is to start detailed routing only when
-global routing has no overflow. We started it on the first layout as a trial,
-to be stopped if its violations stopped falling. They fell at every pass to
-none, and every layout since has routed clean, so the overflow stands as a
-known weakness, listed in ``signoff/pending``. The APB strip and the STATUS
-read path, where Rev B's changes land, have none.
+Global routing still leaves overflow. The RS encoder's parity update (an
+XOR network of some 6,000 gates with few registers) runs its wires north and
+south in the west column beside interleaver bank 2. The framer pins between
+S1 and S2, a placement density of 0.55 and a routing target of 0.9 in the
+placer took that area from 2,196 to 975 tracks, and holding the encoder
+elsewhere made it far worse (runs/grt_west_column.rst). Release 1.2 opened
+the APB strip to the apb_clk tree and gave the via stacks two cuts (Power
+grid above), and the overflow of the base layout fell from 465 to 135
+tracks, 63 of them in S2 where it meets the first channel, 20 beside bank 2
+and 25 in S1 at the second channel (runs/grt_via_stacks.rst). What remains
+is demand at the streets' mouths, which only a macro placement or a change
+of the BIST bus would lower. Our rule is to start detailed routing only when
+global routing has no overflow. We started it on the first layout as a
+trial, to be stopped if its violations stopped falling. They fell at every
+pass to none, and every layout since has routed clean, so the overflow
+stands as a known weakness, listed in ``signoff/pending``. The APB strip and
+the STATUS read path, where Rev B's changes land, have none.
 
 Parasitics and the repair on the routed layout
 ----------------------------------------------
@@ -1582,7 +1603,7 @@ difference to sign-off's corner (up to 0.98 ns on the first layout), 0.1 ns
 of hold and 90% of the slew and load limits. On the current layout it added
 656 repeaters in two rounds, and sign-off's slack and electrical checks pass.
 
-.. list-table:: Routed layout, runs/signoff_final.rst
+.. list-table:: Routed layout of release 1.2's Rev A, runs/release_1_2.rst
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1590,17 +1611,17 @@ of hold and 90% of the slew and load limits. On the current layout it added
      - Global route
      - Final
    * - Overflow, router violations
-     - 1,879 tracks
+     - 135 tracks
      - 0
    * - Signal wire length, Metal2 to Metal5
      - not reported
-     - 9.07 m
+     - 9.48 m
    * - Setup WNS, slow corner, sign-off
      - --
-     - +0.699 ns
+     - +0.328 ns
    * - Hold WNS, fast corner, sign-off
      - --
-     - +0.153 ns
+     - +0.151 ns
 
 The flow from synthesis to GDS takes about 8 minutes on 8 threads.
 
@@ -2172,4 +2193,6 @@ gives 68,252 cells (61,755 logic cells). It was not placed afresh: Rev A's
 layout is release 1.0's, built from release 1.0's RTL, with the grant
 registers' new fan-in cone grafted into its routed database
 (runs/reva_grant_eco.rst). The outline, the macros and every cell of
-release 1.0 but one, moved by 0.96 um, stayed in place.
+release 1.0 but one, moved by 0.96 um, stayed in place. Release 1.2 keeps
+that placement and builds the apb_clk tree and the routes again
+(runs/grt_via_stacks.rst).

@@ -137,6 +137,9 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `grt_via_stacks`_ 7      uncommitted  global route         +0.50     0.00       +0.15     4,778     7.329       --   68,252 (61,755)
 `grt_via_stacks`_ 8      uncommitted  global route (fail)  --        --         --        195,316   7.375       --   68,252 (61,755)
 `grt_via_stacks`_ 9      uncommitted  global route (fail)  --        --         --        130,750   7.408       --   68,252 (61,755)
+`release_1_2`_ A         4e6bb71      make signoff         +0.328    0.00       +0.151    135       7.358       0    68,252 (61,755)
+`release_1_2`_ B         4e6bb71      make signoff         +0.328    0.00       +0.151    135       7.358       0    68,269 (61,693)
+`release_1_2`_ 1.1 B     d5ac95a      extra DRC, stopped   --        --         --        --        7.374       --   68,269 (61,693)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -178,3 +181,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _reva_grant_eco: reva_grant_eco.rst
 .. _release_1_1: release_1_1.rst
 .. _grt_via_stacks: grt_via_stacks.rst
+.. _release_1_2: release_1_2.rst
