@@ -250,6 +250,7 @@ module txenc
   logic [LINES-1:0]            ck_valid;
   logic [LINES-1:0]            ck_ready;
   logic [LINES-1:0][63:0]      ck_data;
+  logic [LINES-1:0][2:0]       ck_len;
 
   // Tables to sequencer
   logic [LINES-1:0]                   tw_valid;
@@ -443,6 +444,7 @@ module txenc
     .ck_valid    (ck_valid),
     .ck_ready    (ck_ready),
     .ck_data     (ck_data),
+    .ck_len      (ck_len),
     .ring_ok     (ring_ok),
     .bist_active (bist_active),
     .bist_mode   (sram_bist_mode[3:0]),
@@ -548,6 +550,7 @@ module txenc
     .ck_valid    (ck_valid),
     .ck_ready    (ck_ready),
     .ck_data     (ck_data),
+    .ck_len      (ck_len),
     .s1_valid    (s1_valid),
     .s1_line     (s1_line),
     .s1_first    (s1_first),

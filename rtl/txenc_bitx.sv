@@ -3,7 +3,8 @@
 // Each line keeps a 128-bit window of its interleaved stream (bit 0 is the next bit) and a count of the
 // valid bits in it, which carry over to the line's next symbol. In one register stage the word in the
 // issue register takes the data bits of its pairs from its line's window, runs them through the chained
-// trellis steps and shifts the window on, while a 64-bit chunk is appended whenever at most 64 bits remain.
+// trellis steps and shifts the window on, while a chunk of up to 64 bits is appended whenever at most 64
+// bits remain. A chunk is shorter only when the interleaver had no more bytes of the line to pass on.
 // A line out of turn refills through the same path in the cycles when no word waits in the issue register.
 // Chunks reach the windows through a registered grant, a transit register and a small queue per line.
 module txenc_bitx
@@ -14,7 +15,8 @@ module txenc_bitx
   localparam int TAKE_W = BITS_W + 1,
   localparam int TOTAL_W = BITS_W + 2,
   localparam int VALUE_W = (1 << BITS_W) - 1,
-  localparam int CHUNK_W = SRAM_DW
+  localparam int CHUNK_W = SRAM_DW,
+  localparam int LEN_W = $clog2(CHUNK_W / 8)
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
@@ -27,6 +29,7 @@ module txenc_bitx
   input  logic [LINES-1:0]                        ck_valid,
   output logic [LINES-1:0]                        ck_ready,
   input  logic [LINES-1:0][CHUNK_W-1:0]           ck_data,
+  input  logic [LINES-1:0][LEN_W-1:0]             ck_len,
 
   // issue register
   input  logic                                    s1_valid,
@@ -83,8 +86,10 @@ module txenc_bitx
   logic                                      transit_valid;
   logic [LINE_W-1:0]                         transit_line;
   logic [CHUNK_W-1:0]                        transit_data;
+  logic [LEN_W-1:0]                          transit_len;
   logic [LINES-1:0][1:0]                     queue_count;
   logic [LINES-1:0][QUEUE_DEPTH-1:0][CHUNK_W-1:0] queue;
+  logic [LINES-1:0][QUEUE_DEPTH-1:0][LEN_W-1:0]   queue_len;
   logic [LINES-1:0]                          queue_push;
   logic [LINES-1:0]                          queue_pop;
   logic [LINES-1:0][1:0]                     count_next;
@@ -106,6 +111,7 @@ module txenc_bitx
 
   always_ff @(posedge clk) begin
     transit_data <= ck_data[grant_line];
+    transit_len <= ck_len[grant_line];
   end
 
   // Queue levels and the next grant
@@ -153,8 +159,10 @@ module txenc_bitx
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_push[l] && after_pop == 2'(i)) begin
           queue[l][i] <= transit_data;
+          queue_len[l][i] <= transit_len;
         end else if (queue_pop[l] && i < QUEUE_DEPTH - 1) begin
           queue[l][i] <= queue[l][i + 1];
+          queue_len[l][i] <= queue_len[l][i + 1];
         end
       end
     end
@@ -166,12 +174,16 @@ module txenc_bitx
   logic [FILL_W-1:0]   cur_fill;
   logic                head_valid;
   logic [CHUNK_W-1:0]  head_data;
+  logic [FILL_W-1:0]   head_bits;
 
   assign upd_line = s1_valid ? s1_line : refill_line;
   assign cur_window = window[upd_line];
   assign cur_fill = fill[upd_line];
   assign head_valid = (queue_count[upd_line] != 2'd0);
   assign head_data = queue[upd_line][0];
+
+  // A chunk's byte count of 0 stands for a whole chunk
+  assign head_bits = (queue_len[upd_line][0] == '0) ? FILL_W'(CHUNK_W) : FILL_W'({queue_len[upd_line][0], 3'd0});
 
   // A word fires on a window that holds its own take. The compare is made a cycle ahead into the flag
   // covered, so it stays out of the recursion. The empty beat of a line gap takes no bits, so it never
@@ -202,7 +214,7 @@ module txenc_bitx
   assign kept = fire ? cur_window >> s1_total : cur_window;
   assign placed = {{CHUNK_W{1'b0}}, head_data} << rest;
   assign next_window = refill ? kept | placed : kept;
-  assign next_fill = refill ? rest + FILL_W'(CHUNK_W) : rest;
+  assign next_fill = refill ? rest + head_bits : rest;
   assign write = fire | refill;
 
   always_comb begin

@@ -33,6 +33,7 @@ module txenc_ilv
   output logic [LINES-1:0]           ck_valid,
   input  logic [LINES-1:0]           ck_ready,
   output logic [LINES-1:0][63:0]     ck_data,
+  output logic [LINES-1:0][2:0]      ck_len,
 
   // BIST
   input  logic                       bist_active,
@@ -107,6 +108,8 @@ module txenc_ilv
   logic [LINES-1:0][15:0] avail;
   logic [LINES-1:0]       tag;
   logic [LINES-1:0][6:0]  credit;
+  logic [LINES-1:0]       dry;
+  logic [LINES-1:0]       dry_soon;
 
   // Read path
   logic             rd_valid;
@@ -324,7 +327,9 @@ module txenc_ilv
     .ret_start_a (ret_start_a),
     .ret_b       (ret_b),
     .ret_bank_b  (ret_bank_b),
-    .ret_len_b   (ret_len_b)
+    .ret_len_b   (ret_len_b),
+    .dry         (dry),
+    .dry_soon    (dry_soon)
   );
 
   txenc_ilv_pack u_pack (
@@ -332,6 +337,8 @@ module txenc_ilv
     .rst_n       (rst_n),
     .running     (running),
     .line_en     (line_en),
+    .dry         (dry),
+    .dry_soon    (dry_soon),
     .rd_valid    (rd_valid),
     .rd_line     (rd_line),
     .rd_bytes    (rd_bytes),
@@ -347,7 +354,8 @@ module txenc_ilv
     .bank_dout   (bank_dout),
     .ck_valid    (ck_valid),
     .ck_ready    (ck_ready),
-    .ck_data     (ck_data)
+    .ck_data     (ck_data),
+    .ck_len      (ck_len)
   );
 
   // Word write: each lane takes the slot byte that the entry places there.

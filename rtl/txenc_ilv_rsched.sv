@@ -5,7 +5,9 @@
 // for the choice. A registered count of how many leading words are written and fit in the
 // line's packer is taken one cycle late and reduced by the words read in that cycle. A head
 // word not yet written to its end may give up its bytes before the line's chunk boundary
-// first, so that no chunk waits for later positions. Every cycle one line (the active line
+// first, so that no chunk waits for later positions, and a line that has found its head word
+// unwritten for DRY_CYCLES cycles reads the bytes of it that are written, and tells the packer
+// that the line is dry. Every cycle one line (the active line
 // first, then the following lines in turn) is chosen to read one word, or two in different
 // banks; the choice is registered, and the bank command follows one cycle later, so each
 // bank that no read claims writes its queue head.
@@ -52,10 +54,15 @@ module txenc_ilv_rsched
   output logic [2:0]                 ret_start_a,
   output logic                       ret_b,
   output logic [1:0]                 ret_bank_b,
-  output logic [3:0]                 ret_len_b
+  output logic [3:0]                 ret_len_b,
+  output logic [LINES-1:0]           dry,
+  output logic [LINES-1:0]           dry_soon
 );
 
   localparam int WIN = 6;
+
+  // Longer than a read takes to reach the packer, so that a dry line has none in flight
+  localparam logic [2:0] DRY_CYCLES = 3'd7;
 
   // Read windows
   logic [LINES-1:0][WIN-1:0][14:0] win_word;
@@ -68,6 +75,7 @@ module txenc_ilv_rsched
   logic [LINES-1:0]               part_ready;
   logic [LINES-1:0][2:0]          part_len;
   logic [LINES-1:0]               part_prev;
+  logic [LINES-1:0][2:0]          dry_count;
 
   // Choice
   logic [LINES-1:0][2:0] usable;
@@ -320,6 +328,7 @@ module txenc_ilv_rsched
       part_ready <= '0;
       part_len <= '0;
       part_prev <= '0;
+      dry_count <= '0;
     end else begin
       for (int l = 0; l < LINES; l++) begin
         logic [1:0]  fill;
@@ -332,6 +341,9 @@ module txenc_ilv_rsched
         logic [3:0]  cut;
         logic [5:0]  part_cum;
         logic        head_written;
+        logic [5:0]  in_flight;
+        logic        boundary;
+        logic        tail;
 
         // New words from the read pointer
         first_len = fresh[l] ? 4'd8 - {1'b0, first_start[l]} : 4'd8;
@@ -361,9 +373,9 @@ module txenc_ilv_rsched
         end
         win_count[l] <= win_count[l] - {1'b0, taken[l]} + {1'b0, fill};
 
-        // A part read leaves the head word's bytes from the chunk boundary on
+        // A part read leaves the rest of the head word
         if (part_taken[l]) begin
-          win_word[l][0][3:0] <= 4'd8 - {1'b0, first_start[l]};
+          win_word[l][0][3:0] <= win_word[l][0][3:0] - {1'b0, part_len[l]};
         end
 
         if (fill != 2'd0) begin
@@ -387,13 +399,23 @@ module txenc_ilv_rsched
         // Chunks of the line's stream start at byte lane first_start of a word, so when P0 is
         // not a multiple of 8 a chunk ends inside a word. Its bytes up to that lane are read on
         // their own once written, since the rest of the word may belong to positions that the
-        // framer has not sent yet.
+        // framer has not sent yet. A dry line reads whatever of its head word is written.
+        in_flight = (rd_valid && rd_line == 2'(l)) ? {1'b0, rd_bytes} : 6'd0;
         cut = {1'b0, first_start[l]} + win_word[l][0][3:0];
-        part_cum = ((rd_valid && rd_line == 2'(l)) ? {1'b0, rd_bytes} : 6'd0) + {3'd0, cut[2:0]};
-        part_ready[l] <= running[l] & (win_count[l] != 3'd0) & ~head_written & cut[3] & (cut[2:0] != 3'd0)
-                       & avail_covers(avail[l], part_cum) & (credit[l] >= {1'b0, part_cum});
-        part_len[l] <= cut[2:0];
+        part_cum = in_flight + {3'd0, cut[2:0]};
+        boundary = cut[3] & (cut[2:0] != 3'd0) & avail_covers(avail[l], part_cum)
+                 & (credit[l] >= {1'b0, part_cum});
+        tail = (dry_count[l] == DRY_CYCLES) & ~avail[l][15] & (avail[l][5:0] > in_flight)
+             & (credit[l] >= {1'b0, avail[l][5:0]});
+        part_ready[l] <= running[l] & (win_count[l] != 3'd0) & ~head_written & (boundary | tail);
+        part_len[l] <= boundary ? cut[2:0] : 3'(avail[l][5:0] - in_flight);
         part_prev[l] <= part_taken[l];
+
+        if (!running[l] || win_count[l] == 3'd0 || head_written || (a_valid && a_line == 2'(l))) begin
+          dry_count[l] <= '0;
+        end else if (dry_count[l] != DRY_CYCLES) begin
+          dry_count[l] <= dry_count[l] + 3'd1;
+        end
 
         // Line start
         if (init_valid && init_line == 2'(l)) begin
@@ -402,11 +424,19 @@ module txenc_ilv_rsched
           taken_prev[l] <= '0;
           part_ready[l] <= 1'b0;
           part_prev[l] <= 1'b0;
+          dry_count[l] <= '0;
           fresh[l] <= 1'b1;
           first_start[l] <= init_p0[2:0];
           next_word[l] <= init_p0[13:3];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      dry[l] = running[l] & (dry_count[l] == DRY_CYCLES);
+      dry_soon[l] = running[l] & (dry_count[l] >= DRY_CYCLES - 3'd1);
     end
   end
 
