@@ -109,7 +109,6 @@ module txenc_ilv
   logic [LINES-1:0]       tag;
   logic [LINES-1:0][6:0]  credit;
   logic [LINES-1:0]       dry;
-  logic [LINES-1:0]       dry_soon;
 
   // Read path
   logic             rd_valid;
@@ -328,8 +327,7 @@ module txenc_ilv
     .ret_b       (ret_b),
     .ret_bank_b  (ret_bank_b),
     .ret_len_b   (ret_len_b),
-    .dry         (dry),
-    .dry_soon    (dry_soon)
+    .dry         (dry)
   );
 
   txenc_ilv_pack u_pack (
@@ -338,7 +336,6 @@ module txenc_ilv
     .running     (running),
     .line_en     (line_en),
     .dry         (dry),
-    .dry_soon    (dry_soon),
     .rd_valid    (rd_valid),
     .rd_line     (rd_line),
     .rd_bytes    (rd_bytes),

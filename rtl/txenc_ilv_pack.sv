@@ -2,13 +2,11 @@
 //
 // Words read from the banks come back four cycles after their choice, one or two of
 // one line at a time. We append their bytes to the line's partial chunk and move whole
-// 64-bit chunks into the line's chunk queue, whose head drives ck_data and ck_len. When
-// the read scheduler finds the line dry, the partial chunk goes into the queue as it is,
-// with its byte count, so that every byte read reaches the bit extractor. A line may
-// only read as many bytes as its credit, which counts the free bytes of its queue and
-// partial chunk less the bytes in flight. A short chunk takes a whole place in the queue,
-// so its empty bytes leave the credit from the cycle before the line can be found dry,
-// because the read scheduler decides a cycle ahead on the credit it sees.
+// 64-bit chunks into the line's chunk queue, whose head drives ck_data. Once the queue
+// is empty and the read scheduler finds the line dry, the partial chunk itself is offered,
+// with its byte count on ck_len, so that every byte read reaches the bit extractor. A
+// line may only read as many bytes as its credit, which counts the free bytes of its
+// queue and partial chunk less the bytes in flight.
 
 module txenc_ilv_pack
   import txenc_pkg::*;
@@ -18,7 +16,6 @@ module txenc_ilv_pack
   input  logic [LINES-1:0]           running,
   input  logic [LINES-1:0]           line_en,
   input  logic [LINES-1:0]           dry,
-  input  logic [LINES-1:0]           dry_soon,
 
   input  logic                       rd_valid,
   input  logic [1:0]                 rd_line,
@@ -45,7 +42,6 @@ module txenc_ilv_pack
   localparam logic [6:0] CREDIT_FULL = 7'(8 * DEPTH + 7);
 
   logic [LINES-1:0][DEPTH-1:0][63:0] chunk;
-  logic [LINES-1:0][DEPTH-1:0][2:0]  chunk_len;
   logic [LINES-1:0][2:0]             chunk_count;
   logic [LINES-1:0][55:0]            partial;
   logic [LINES-1:0][2:0]             partial_count;
@@ -60,9 +56,7 @@ module txenc_ilv_pack
   logic [55:0]  rest;
   logic [LINES-1:0][6:0] credit_q;
   logic [LINES-1:0]      ck_pop;
-  logic [LINES-1:0]      flush;
-  logic [LINES-1:0][63:0] flush_data;
-  logic [LINES-1:0][6:0]  waste;
+  logic [LINES-1:0]      offer_partial;
 
   // Returned bytes after the line's partial chunk
   assign word_a = bank_dout[ret_bank_a] >> {ret_start_a, 3'd0};
@@ -94,33 +88,28 @@ module txenc_ilv_pack
   // A line leaving and re-entering the enabled state shows no chunk of its old run
   assign ck_pop = ck_valid & ck_ready;
 
-  // Partial chunk of a dry line, bytes above its count cleared for the window's OR
-  always_comb begin
-    for (int l = 0; l < LINES; l++) begin
-      logic [2:0] after_pop;
-      after_pop = chunk_count[l] - {2'd0, ck_pop[l]};
-      waste[l] = (dry_soon[l] && partial_count[l] != 3'd0 && after_pop != 3'(DEPTH))
-               ? 7'(4'd8 - {1'b0, partial_count[l]}) : 7'd0;
-      flush[l] = running[l] & dry[l] & (partial_count[l] != 3'd0) & (after_pop != 3'(DEPTH))
-               & ~(ret_valid & (ret_line == 2'(l)));
-      for (int i = 0; i < 8; i++) begin
-        flush_data[l][8 * i +: 8] = (3'(i) < partial_count[l] && i < 7) ? partial[l][8 * (i % 7) +: 8] : 8'd0;
-      end
-    end
-  end
-
   // A chunk taken this cycle frees its bytes for the next choice
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      credit[l] = credit_q[l] + (ck_pop[l] ? 7'd8 : 7'd0) - waste[l];
+      credit[l] = credit_q[l] + (ck_pop[l] ? (offer_partial[l] ? {4'd0, partial_count[l]} : 7'd8) : 7'd0);
     end
   end
 
+  // A dry line has no read in flight, so its partial chunk can go once the queue is empty.
+  // Bytes above the count are cleared for the window's OR.
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      ck_valid[l] = (chunk_count[l] != 3'd0) & running[l] & line_en[l];
+      offer_partial[l] = (chunk_count[l] == 3'd0) & dry[l] & (partial_count[l] != 3'd0)
+                       & ~(ret_valid & (ret_line == 2'(l)));
+      ck_valid[l] = ((chunk_count[l] != 3'd0) | offer_partial[l]) & running[l] & line_en[l];
       ck_data[l] = chunk[l][0];
-      ck_len[l] = chunk_len[l][0];
+      ck_len[l] = 3'd0;
+      if (offer_partial[l]) begin
+        for (int i = 0; i < 8; i++) begin
+          ck_data[l][8 * i +: 8] = (3'(i) < partial_count[l] && i < 7) ? partial[l][8 * (i % 7) +: 8] : 8'd0;
+        end
+        ck_len[l] = partial_count[l];
+      end
     end
   end
 
@@ -140,15 +129,15 @@ module txenc_ilv_pack
           partial_count[l] <= '0;
           credit_q[l] <= CREDIT_FULL;
         end else begin
-          chunk_count[l] <= after_pop + (arrive ? {1'b0, new_chunks} : 3'd0) + {2'd0, flush[l]};
-          if (arrive) begin
-            partial_count[l] <= total[2:0];
-          end else if (flush[l]) begin
+          if (ck_pop[l] && offer_partial[l]) begin
             partial_count[l] <= '0;
+          end else begin
+            chunk_count[l] <= after_pop + (arrive ? {1'b0, new_chunks} : 3'd0);
+            if (arrive) begin
+              partial_count[l] <= total[2:0];
+            end
           end
-          credit_q[l] <= credit_q[l] - ((rd_valid && rd_line == 2'(l)) ? {2'd0, rd_bytes} : 7'd0)
-                                 + (ck_pop[l] ? 7'd8 : 7'd0)
-                                 - (flush[l] ? 7'(4'd8 - {1'b0, partial_count[l]}) : 7'd0);
+          credit_q[l] <= credit[l] - ((rd_valid && rd_line == 2'(l)) ? {2'd0, rd_bytes} : 7'd0);
         end
       end
     end
@@ -167,16 +156,10 @@ module txenc_ilv_pack
       for (int i = 0; i < DEPTH; i++) begin
         if (arrive && new_chunks != 2'd0 && 3'(i) == after_pop) begin
           chunk[l][i] <= joined[63:0];
-          chunk_len[l][i] <= 3'd0;
         end else if (arrive && new_chunks == 2'd2 && 3'(i) == after_pop + 3'd1) begin
           chunk[l][i] <= joined[127:64];
-          chunk_len[l][i] <= 3'd0;
-        end else if (flush[l] && 3'(i) == after_pop) begin
-          chunk[l][i] <= flush_data[l];
-          chunk_len[l][i] <= partial_count[l];
         end else if (ck_pop[l] && i < DEPTH - 1) begin
           chunk[l][i] <= chunk[l][i + 1];
-          chunk_len[l][i] <= chunk_len[l][i + 1];
         end
       end
     end

@@ -55,8 +55,7 @@ module txenc_ilv_rsched
   output logic                       ret_b,
   output logic [1:0]                 ret_bank_b,
   output logic [3:0]                 ret_len_b,
-  output logic [LINES-1:0]           dry,
-  output logic [LINES-1:0]           dry_soon
+  output logic [LINES-1:0]           dry
 );
 
   localparam int WIN = 6;
@@ -436,7 +435,6 @@ module txenc_ilv_rsched
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
       dry[l] = running[l] & (dry_count[l] == DRY_CYCLES);
-      dry_soon[l] = running[l] & (dry_count[l] >= DRY_CYCLES - 3'd1);
     end
   end
 
