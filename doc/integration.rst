@@ -902,10 +902,6 @@ Open items
   clears it. The runs against the overflow are in runs/grt_west_column.rst,
   runs/grt_hot_spots.rst, runs/grt_via_stacks.rst and
   runs/mended_layout.rst, and it stays listed in ``signoff/pending``.
-* A framer that stops inside a 64-bit chunk of its line's stream holds its
-  line's last turn, and with it every line, until it sends again
-  (specification, Ring rule). That case was not simulated, and no software
-  workaround has been checked.
 * Not run for the views of either revision: sign-off on the views, a
   chip-level trial route around the abstract, timing of the models against
   the flat netlist, and LVS of ``txenc.v`` against the GDS.

@@ -270,9 +270,9 @@ most 1,408 bytes, which allows I up to 93.
 
 The interleaver keeps, per line, the count n_in of bytes accepted since the
 enable and the next position rd_pos to read. Position P is readable once
-n_in > P. The bit extractor takes the stream in chunks of 8 positions counted
-from P0, so a turn's last bits reach it once n_in is past the end of the
-chunk that holds them. Byte n may be written only while
+n_in > P, and every readable position reaches the bit extractor. The last
+bytes of a line whose framer has stopped follow within a few cycles (see
+Banks, writes and reads). Byte n may be written only while
 n + span < rd_pos + CAP. The registered flag
 
     ring_ok[l] = (rd_pos + CAP) - (n_in + span) >= 128
@@ -306,6 +306,18 @@ the bytes of the head word up to that end are read on their own once they are
 written, so that a chunk never waits for later positions. The packers of all
 lines are kept filled, the active line first, so the next line's first chunks
 are ready before its turn.
+
+A line is dry when its head word, the next word to read, is not written to
+its end and no read of the line has been chosen for seven cycles, which is
+longer than a read takes to reach the packer. A dry line reads the written
+bytes of its head word on their own. Once the line is dry and its chunk
+queue is empty, the packer offers its partial chunk of 1 to 7 bytes itself
+as a short chunk, with its byte count (``ck_len``, where 0 stands for a
+whole chunk) and its empty bytes at 0. The bytes stay in order, because the
+short chunk follows every queued chunk. When it is taken, its bytes return
+to the line's credit, and the bit extractor appends only the bits that it
+holds. When the framer sends again, the rest of the head word is read as
+usual and the line's later bytes start a new chunk.
 
 The bytes of one beat that fall in one word of one bank are written together,
 as one write with the bit mask. A beat therefore makes one to four bank
@@ -555,9 +567,7 @@ and not twice. Held flags are cleared by a core reset and are kept through
 BIST.
 
 For example, suppose line 0's framer stops (a retrain) after its data for
-symbol 1, and its symbols end on chunk boundaries (see Ring rule), as a table
-of 128 bits a symbol does. Its turn in symbol 1 uses the last of its bits, so
-at the strobe of
+symbol 1. Its turn in symbol 1 uses the last of its bits, so at the strobe of
 symbol 2, which carries sync flags for lines 0 and 2, line 0 is not ready.
 Lines 1, 2 and 3 run with no cycle lost, line 2 with the new table and
 ``pc_swap``. Line 0 sends nothing, LINE_SKIP[0] is set, and its plane and
@@ -638,9 +648,10 @@ Bit extraction and trellis coding
 
 The bit stream of a line is its interleaver output in byte order, each byte
 least significant bit first. Each line has a 128-bit window, in which bit 0 is
-the next bit of the stream, and a count of the valid bits. A chunk of 64 bits
-is appended whenever at most 64 bits remain. Bits left over at the end of a
-turn stay for the line's next symbol.
+the next bit of the stream, and a count of the valid bits. A chunk of up to
+64 bits is appended whenever at most 64 bits remain. A chunk is shorter than
+64 bits only when it comes from a dry line (see Banks, writes and reads). Bits
+left over at the end of a turn stay for the line's next symbol.
 
 Chunks cross from the interleaver's packers on the north street to the bit
 extractor in the east column in two register stages. A registered ready
