@@ -146,6 +146,42 @@ D      I      Strobe 2  Strobe 3
 
 At I = 1 every depth kept at least 5,894 cycles.
 
+Run on the RTL with dry-line reads
+----------------------------------
+
+The read scheduler now reads the written bytes of a line's head word on
+their own once the line has had no read for seven cycles, and the packer
+offers a dry line's partial chunk (specification, Banks, writes and reads).
+``make ilv-sweep ILV_SWEEP_THREADS=4`` ran again on commit 1537c7d's RTL
+with the testbench of that commit, in the working copy, beside two sign-off
+runs:
+
+.. code-block:: text
+
+   ilv-sweep: 3143 settings in 40.0 min at 4 runs at once: 31 miss, 3112 pass
+
+The same 31 settings at I = 2 missed, and every other setting was staged at
+every strobe, with 16,387-cycle symbols, a strobe latency of 8 and all
+49,152 beats matching the model. The summary of the earlier run was not
+kept, so only the settings that this record gives for both runs compare:
+
+=====  =====  ==================  ==================
+D      I      Smallest margin     Smallest margin
+              before (ddd0702)    on 1537c7d
+=====  =====  ==================  ==================
+49     3      266                 242
+37     3      796                 768
+43     11     1,946               1,406
+53     11     1,890               1,865
+35     12     2,107               2,191
+=====  =====  ==================  ==================
+
+The smallest margin from I = 4 up is now 1,406 cycles at D = 43, I = 11.
+We take the loss there to be the dry-line reads of a line that has caught
+up with its writes, each of which takes a bank cycle for fewer than 8 bytes,
+but this was not traced. At I = 1 every depth kept at least 5,894 cycles, as
+before.
+
 A margin can move by a few cycles with the setting's place in a run. In the
 first run, of the 32 settings at D = 60 and 61, run again in lists of five or
 six, two changed by 5 and 8 cycles, and the probes run alone gave the
