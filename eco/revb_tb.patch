@@ -12,7 +12,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    // One precoder beat, laid out as the pc_* ports
    typedef struct packed {
      logic [1:0] line;
-@@ -309,6 +313,8 @@
+@@ -319,6 +323,8 @@
      bit plane[LINES];
      bit enabled[LINES];
      bit held[LINES];
@@ -21,7 +21,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      logic [LINES-1:0] flipped;
      int symbols;
      string error;
-@@ -330,6 +336,8 @@
+@@ -340,6 +346,8 @@
          plane[l] = 0;
          enabled[l] = 0;
          held[l] = 0;
@@ -30,7 +30,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
          lines[l].configure(252, 16, 1, 1, 8192);
          lines[l].restart();
        end
-@@ -341,6 +349,24 @@
+@@ -351,6 +359,24 @@
        enabled[l] = value;
      endfunction
  
@@ -55,7 +55,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      // Table writes as txenc_regs delivers them
      function void table_write(int l, bit sel, int index, logic [31:0] data);
        if (!sel) begin
-@@ -356,14 +382,19 @@
+@@ -366,14 +392,19 @@
  
      // Symbol strobe with the sequencer idle: expected beats of every enabled line.
      // A skipped line keeps its sync flag until a strobe that it does not skip.
@@ -77,7 +77,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
          if (swapped[l])
            plane[l] = !plane[l];
        end
-@@ -471,7 +502,7 @@
+@@ -480,7 +511,7 @@
  
      // Framer bytes a line needs before its next turn has every bit in the ring
      function int staged_bytes(int l, bit flip);
@@ -136,7 +136,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
  
    function automatic beat_t port_beat();
      beat_t b;
-@@ -543,8 +555,19 @@
+@@ -568,8 +580,19 @@
        fail($sformatf("pc_valid high in the cycle after pc_last of line %0d was taken (line %0d first %0b)",
                       hold_beat.line, pc_line, pc_first));
  
@@ -156,7 +156,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        take_beat(now);
        last_take_cycle = int'(cycle);
        beats_taken++;
-@@ -848,7 +871,10 @@
+@@ -878,7 +901,10 @@
      end
    endfunction
  
@@ -168,7 +168,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    task automatic load_counts(int l, int tones);
      apb_post(REG_TBL_ADDR, 32'((l << 13) | (1 << 12)));
      for (int i = 0; i < (tones + 7) / 8; i++) begin
-@@ -857,6 +883,8 @@
+@@ -887,6 +913,8 @@
          data[4 * j +: 4] = count_buffer[8 * i + j];
        apb_post(REG_TBL_DATA, data);
      end
@@ -177,7 +177,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    endtask
  
    task automatic load_line(int l, int n, int r, int block, int depth, int tones, int kind);
-@@ -955,6 +983,8 @@
+@@ -985,6 +1013,8 @@
      expected_status = '0;
      expected_status[3:0] = frame_err;
      for (int l = 0; l < 4; l++)
@@ -186,7 +186,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        expected_status[8 + l] = model.plane[l];
      expected_status[12] = overrun;
      expected_status[19:16] = skip_shadow;
-@@ -1472,6 +1502,8 @@
+@@ -1680,6 +1710,8 @@
        apb_post(REG_TBL_ADDR, 32'((1 << 12)));
        apb_post(REG_TBL_DATA, {count_buffer[7], count_buffer[6], count_buffer[5], count_buffer[4],
                                count_buffer[3], count_buffer[2], count_buffer[1], count_buffer[0]});
@@ -195,7 +195,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        apb_flush();
      end
  
-@@ -2287,6 +2319,12 @@
+@@ -2495,6 +2527,12 @@
          model.plane[l] = 1'b1;
        strobe(4'hf);
      end
@@ -208,7 +208,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      apb_expect(REG_CTRL, 32'hf, 32'h0, "CTRL after reset");
      apb_expect(REG_TBL_ADDR, 32'h7fff, 32'h0, "TBL_ADDR after reset");
      apb_expect(lcfg(1, LCFG_RS), 32'h1fff, 32'h10fc, "LCFG_RS after reset");
-@@ -3048,6 +3086,318 @@
+@@ -3254,6 +3292,318 @@
      feed_limit[0] = -1;
    endtask
  
@@ -527,7 +527,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    // Every line disabled, fed without limit, STATUS clean, before a run that
    // sets up its own lines
    task automatic clear_lines();
-@@ -3282,6 +3632,18 @@
+@@ -3492,6 +3842,18 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -543,6 +543,6 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
 +      $display("line switches checked for no idle cycle: %0d", line_switches);
 +    end
 +
-     // last in its run, since the RTL fails it
+     // dry lines and stopped framers, after the starved line
      if (test_name == "starved_line") begin
        run_restart_beside_dry_line();

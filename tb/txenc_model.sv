@@ -464,16 +464,15 @@ package txenc_model;
       return bits;
     endfunction
 
-    // Framer bytes after which the ring holds the whole chunk with stream bit (bits - 1)
+    // Framer bytes after which stream bit (bits - 1) is readable. Position P is readable
+    // once n_in > P, also where the line's data then ends inside a 64-bit chunk.
     function int framer_bytes(int l, longint bits);
       line_ref lr;
-      longint chunk_end;
       int positions;
       int codewords;
       int rest;
       lr = lines[l];
-      chunk_end = ((bits + 63) / 64) * 8;
-      positions = lr.p0 + int'(chunk_end) + 1;
+      positions = lr.p0 + int'((bits + 7) / 8);
       codewords = positions / lr.n;
       rest = positions % lr.n;
       return codewords * lr.k + (rest < lr.k ? rest : lr.k);

@@ -726,7 +726,8 @@ module txenc_tb;
   endtask
 
   // Strobe at the port; busy = the sequencer is known to be in a symbol. Lines
-  // in starve_mask are expected to be skipped, and every other enabled line to run.
+  // in starve_mask are expected to be skipped, which their framer bytes must bear
+  // out, and every other enabled line to run.
   task automatic strobe(logic [3:0] sync, bit busy = 1'b0);
     int queued;
     logic [3:0] skip;
@@ -747,8 +748,12 @@ module txenc_tb;
       queued = model.expected.size();
       strobe_at = int'(cycle);
       skip = '0;
-      for (int l = 0; l < 4; l++)
+      for (int l = 0; l < 4; l++) begin
         skip[l] = model.enabled[l] && starve_mask[l];
+        if (skip[l] && sent[l] >= model.first_beat_bytes(l))
+          fail($sformatf("bench: line %0d is to be skipped, but its %0d framer bytes hold its first beat (%0d)", l,
+                         sent[l], model.first_beat_bytes(l)));
+      end
       model.strobe(sync, skip);
       pend_shadow = pend_shadow & ~model.flipped;
       skip_shadow = skip_shadow | skip;
@@ -3141,9 +3146,7 @@ module txenc_tb;
   // first with its LCFG writes and then with its table writes in flight, and
   // its own flag flips its plane while it is still disabled. Each dry line
   // holds a flag over strobes without one and runs with its swap once fed,
-  // line 2 first. The dry lines are the last ones, because a dry line ahead of
-  // a line that must refill between symbols keeps that line from its chunks
-  // (run_restart_beside_dry_line).
+  // line 2 first.
   task automatic run_skip_cases();
     wait_idle();
     set_lines(4'b0111, 4'b0111);
@@ -3489,7 +3492,7 @@ module txenc_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // last in its run, since the RTL fails it
+    // dry lines and stopped framers, after the starved line
     if (test_name == "starved_line") begin
       run_restart_beside_dry_line();
       run_framer_stop();
