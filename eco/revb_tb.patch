@@ -527,7 +527,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    // Every line disabled, fed without limit, STATUS clean, before a run that
    // sets up its own lines
    task automatic clear_lines();
-@@ -3492,6 +3842,18 @@
+@@ -3693,6 +4043,18 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  

@@ -3384,6 +3384,202 @@ module txenc_tb;
     check_status(4'h0, 1'b0);
   endtask
 
+  // Ring bytes of a line after f framer bytes, parity counted once its codeword is complete
+  function automatic int ring_bytes(int l, int f);
+    return f / model.lines[l].k * model.lines[l].n + f % model.lines[l].k;
+  endfunction
+
+  // The last symbol, from its first to its last beat, against the beats and line gaps of lines
+  task automatic expect_one_beat_a_cycle(logic [3:0] lines, string what, string label);
+    int symbol;
+    int beats;
+    int length;
+    symbol = model.symbols - 1;
+    beats = -LINE_GAP;
+    for (int l = 0; l < 4; l++)
+      if (lines[l])
+        beats += model.line_beats(l) + LINE_GAP;
+    length = symbol_last[symbol] - symbol_first[symbol] + 1;
+    $display("%s: %s took %0d cycles for %0d beats and gaps, strobe latency %0d", what, label, length, beats,
+             latency_last);
+    if (length != beats || latency_last > LATENCY_LIMIT)
+      fail($sformatf("%s: %s took %0d cycles for %0d beats and gaps, strobe latency %0d", what, label, length, beats,
+                     latency_last));
+  endtask
+
+  // Counts from 2 to 15, so that every pair is coded, moved a bit at a time until a
+  // symbol takes the given bits
+  function automatic void coded_counts(int tones, int bits);
+    int total;
+    int i;
+    total = -(tones / 2) - 4;
+    for (int t = 0; t < MAX_TONES; t++) begin
+      count_buffer[t] = t < tones ? 4'(2 + rnd(3) % 14) : 4'd0;
+      total += int'(count_buffer[t]);
+    end
+    while (total != bits) begin
+      i = int'(rnd(3) % 32'(tones));
+      if (total < bits && count_buffer[i] < 4'd15) begin
+        count_buffer[i]++;
+        total++;
+      end else if (total > bits && count_buffer[i] > 4'd2) begin
+        count_buffer[i]--;
+        total--;
+      end
+    end
+  endfunction
+
+  // Line 0's framer stops after feed bytes, which hold the 160 bits of symbols 0 and 1
+  // (five uncoded pairs of 15 and 1 bits a symbol) and end inside a 64-bit chunk counted
+  // from P0. Lines 1 to 3 keep their feed. Symbol 1 must end on the line's last bytes,
+  // and at strobe 2, with the sync flags of lines 0 and 2, line 0 is skipped while lines
+  // 1 to 3 run one beat a cycle, line 2 with its new table.
+  task automatic run_framer_stop_partial(int n, int r, int block, int depth, int feed, string what);
+    int readable;
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    stall_limit = 3000;
+    clear_lines();
+
+    config_line(0, n, r, block, depth, 10);
+    load_order(0, 10, 1);
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = i >= 10 ? 4'd0 : i % 2 == 0 ? 4'd15 : 4'd1;
+    load_counts(0, 10);
+    for (int l = 1; l < 4; l++) begin
+      config_line(l, 8, 0, 1, 1, 10);
+      load_order(l, 10, 1);
+      for (int i = 0; i < MAX_TONES; i++)
+        count_buffer[i] = i < 10 ? 4'(2 + rnd(3) % 14) : 4'd0;
+      load_counts(l, 10);
+    end
+    apb_write(REG_PEND, 32'hf);
+    apb_flush();
+
+    // the bytes that the stop leaves must hold symbol 1 but not a beat after it,
+    // and end inside the chunk with symbol 1's last bit
+    readable = ring_bytes(0, feed) - model.lines[0].p0;
+    $display("%s: N = %0d, R = %0d, I = %0d, D = %0d, P0 = %0d, framer stops at %0d bytes, n_in = %0d", what, n, r, block,
+             depth, model.lines[0].p0, feed, ring_bytes(0, feed));
+    if (model.symbol_bits(0, !model.plane[0]) != 80 || 8 * readable < 160 || 8 * readable - 160 >= 29
+        || readable % 8 == 0 || 64 * (readable / 8) >= 160)
+      fail($sformatf("bench: %0d readable stream bytes after a stop at %0d framer bytes do not end symbol 1 in a chunk",
+                     readable, feed));
+    feed_limit[0] = feed;
+    set_lines(4'hf, 4'hf);
+    while (sent[0] < feed_limit[0])
+      next_cycle();
+    wait_staged(4'hf, 4'hf, 20000);
+    strobe(4'hf);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    // new tables pending for lines 0 and 2; symbol 1 reads line 0's last bits
+    fill_counts(10, COUNTS_MIXED);
+    load_counts(0, 10);
+    fill_counts(10, COUNTS_MIXED);
+    load_counts(2, 10);
+    apb_write(REG_PEND, 32'h5);
+    apb_flush();
+    wait_staged(4'hf, 4'h0, 20000);
+    strobe(4'h0);
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'hf, what, "symbol 1");
+    if (model.lines[0].bit_pos != 160)
+      fail($sformatf("bench: line 0 ends symbol 1 at stream bit %0d", model.lines[0].bit_pos));
+    check_status(4'h0, 1'b0);
+
+    // strobe 2 skips line 0, which holds its flag
+    starve_mask = 4'h1;
+    strobe(4'b0101);
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'he, what, "symbol 2 without line 0");
+    check_status(4'h0, 1'b0);
+
+    // fed again, line 0 runs with its held swap, on from its short chunk
+    starve_mask = 4'h0;
+    feed_limit[0] = -1;
+    wait_staged(4'h1, 4'h1, 20000);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+  endtask
+
+  // Line 0 alone, with coded counts of the given bits a symbol, stops after feed
+  // framer bytes. Its last turn's positions are all readable, and the line's data
+  // ends inside a 64-bit chunk counted from P0 with fewer bits after the turn than a
+  // beat takes. That turn must end one beat a cycle, and the next strobe skips the line.
+  task automatic run_framer_stop_alone(int n, int r, int block, int depth, int tones, int bits, int turns, int feed,
+                                       string what);
+    int readable;
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    stall_limit = 3000;
+    clear_lines();
+
+    config_line(0, n, r, block, depth, tones);
+    load_order(0, tones, 1);
+    coded_counts(tones, bits);
+    load_counts(0, tones);
+    apb_write(REG_PEND, 32'h1);
+    apb_flush();
+    readable = ring_bytes(0, feed) - model.lines[0].p0;
+    $display("%s: N = %0d, R = %0d, I = %0d, D = %0d, P0 = %0d, framer stops at %0d bytes, n_in = %0d, turn %0d ends at stream byte %0d",
+             what, n, r, block, depth, model.lines[0].p0, feed, ring_bytes(0, feed), turns, (turns * bits - 1) / 8);
+    if (model.symbol_bits(0, !model.plane[0]) != bits || 8 * readable < turns * bits
+        || 8 * readable - turns * bits >= 29 || readable % 8 == 0 || 64 * (readable / 8) >= turns * bits)
+      fail($sformatf("bench: %0d readable stream bytes after a stop at %0d framer bytes do not end turn %0d in a chunk",
+                     readable, feed, turns));
+    feed_limit[0] = feed;
+    set_lines(4'h1, 4'h1);
+    for (int s = 0; s < turns; s++) begin
+      wait_staged(4'h1, s == 0 ? 4'h1 : 4'h0, 20000);
+      strobe(s == 0 ? 4'h1 : 4'h0);
+      wait_symbol_done();
+    end
+    expect_one_beat_a_cycle(4'h1, what, $sformatf("turn %0d", turns));
+    if (sent[0] != feed || model.lines[0].bit_pos != longint'(turns) * bits)
+      fail($sformatf("bench: turn %0d ended at stream bit %0d with %0d framer bytes", turns, model.lines[0].bit_pos,
+                     sent[0]));
+    starve_mask = 4'h1;
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    starve_mask = 4'h0;
+    feed_limit[0] = -1;
+    wait_staged(4'h1, 4'h0, 20000);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+  endtask
+
+  task automatic run_framer_stop_short();
+    run_framer_stop_partial(20, 0, 1, 1, 20, "framer stop, short chunk");
+  endtask
+
+  task automatic run_framer_stop_parity();
+    run_framer_stop_partial(22, 2, 1, 1, 20, "framer stop, parity");
+  endtask
+
+  // P0 = 9, so chunks start at byte lane 1
+  task automatic run_framer_stop_offset();
+    run_framer_stop_partial(20, 0, 4, 3, 32, "framer stop, offset");
+  endtask
+
+  // n_in = 1,404, and turn 4 reads positions up to 1,401
+  task automatic run_framer_stop_codewords();
+    run_framer_stop_alone(76, 4, 1, 1, 350, 2803, 4, 1332, "framer stop, codewords");
+  endtask
+
+  // P0 = 37 and n_in = 1,056, and turn 2 reads positions up to 1,054
+  task automatic run_framer_stop_block();
+    run_framer_stop_alone(238, 14, 38, 1, 490, 4070, 2, 1000, "framer stop, block");
+  endtask
+
   // K = 4 with R = 16 and 14: every beat completes a codeword, so each beat past
   // the registered ready brings its parity too. The framer offers a beat of a
   // ready line in every cycle and no strobe comes until the rings are long full.
@@ -3484,6 +3680,11 @@ module txenc_tb;
       end
       "framer_stop": run_framer_stop();
       "framer_stop_interleaved": run_framer_stop_interleaved();
+      "framer_stop_short": run_framer_stop_short();
+      "framer_stop_parity": run_framer_stop_parity();
+      "framer_stop_offset": run_framer_stop_offset();
+      "framer_stop_codewords": run_framer_stop_codewords();
+      "framer_stop_block": run_framer_stop_block();
       "ring_margin": run_ring_margin();
       "ring_capacity": run_ring_capacity();
       "ilv_rates": run_ilv_rates();
@@ -3497,6 +3698,11 @@ module txenc_tb;
       run_restart_beside_dry_line();
       run_framer_stop();
       run_framer_stop_interleaved();
+      run_framer_stop_short();
+      run_framer_stop_parity();
+      run_framer_stop_offset();
+      run_framer_stop_codewords();
+      run_framer_stop_block();
     end
 
     wait_symbol_done();
