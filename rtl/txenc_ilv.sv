@@ -306,6 +306,8 @@ module txenc_ilv
     .init_p0     (init_p0[13:0]),
     .avail       (avail),
     .credit      (credit),
+    .take_valid  (take_valid),
+    .take_line   (take_line),
     .head_valid  (head_valid),
     .head_addr   (head_addr),
     .head_member (head_member),

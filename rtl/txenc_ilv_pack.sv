@@ -3,8 +3,9 @@
 // Words read from the banks come back four cycles after their choice, one or two of
 // one line at a time. We append their bytes to the line's partial chunk and move whole
 // 64-bit chunks into the line's chunk queue, whose head drives ck_data. Once the queue
-// is empty and the read scheduler finds the line dry, the partial chunk itself is offered,
-// with its byte count on ck_len, so that every byte read reaches the bit extractor. A
+// is empty, the read scheduler finds the line dry and no read of the line is in flight,
+// the partial chunk itself is offered, with its byte count on ck_len, so that every byte
+// read reaches the bit extractor. A
 // line may only read as many bytes as its credit, which counts the free bytes of its
 // queue and partial chunk less the bytes in flight.
 
@@ -57,6 +58,7 @@ module txenc_ilv_pack
   logic [LINES-1:0][6:0] credit_q;
   logic [LINES-1:0]      ck_pop;
   logic [LINES-1:0]      offer_partial;
+  logic [LINES-1:0][1:0] quiet;
 
   // Returned bytes after the line's partial chunk
   assign word_a = bank_dout[ret_bank_a] >> {ret_start_a, 3'd0};
@@ -95,12 +97,26 @@ module txenc_ilv_pack
     end
   end
 
-  // A dry line has no read in flight, so its partial chunk can go once the queue is empty.
-  // Bytes above the count are cleared for the window's OR.
+  // Cycles since the line's last read, whose bytes return three cycles after rd_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        if (rd_valid && rd_line == 2'(l)) begin
+          quiet[l] <= '0;
+        end else if (quiet[l] != 2'd3) begin
+          quiet[l] <= quiet[l] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Bytes above the count are cleared for the window's OR
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
       offer_partial[l] = (chunk_count[l] == 3'd0) & dry[l] & (partial_count[l] != 3'd0)
-                       & ~(ret_valid & (ret_line == 2'(l)));
+                       & (quiet[l] == 2'd3) & ~(ret_valid & (ret_line == 2'(l)));
       ck_valid[l] = ((chunk_count[l] != 3'd0) | offer_partial[l]) & running[l] & line_en[l];
       ck_data[l] = chunk[l][0];
       ck_len[l] = 3'd0;

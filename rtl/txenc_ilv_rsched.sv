@@ -5,9 +5,11 @@
 // for the choice. A registered count of how many leading words are written and fit in the
 // line's packer is taken one cycle late and reduced by the words read in that cycle. A head
 // word not yet written to its end may give up its bytes before the line's chunk boundary
-// first, so that no chunk waits for later positions, and a line that has found its head word
-// unwritten for DRY_CYCLES cycles reads the bytes of it that are written, and tells the packer
-// that the line is dry. Every cycle one line (the active line
+// first, so that no chunk waits for later positions. A line whose framer has given the ring
+// no byte for IDLE_CYCLES cycles and whose head word is not written to its end is dry: it reads
+// the bytes of that word that are written, and the packer passes on its partial chunk. A line
+// that is merely fed slowly is not dry, so its stream is not cut into short chunks.
+// Every cycle one line (the active line
 // first, then the following lines in turn) is chosen to read one word, or two in different
 // banks; the choice is registered, and the bank command follows one cycle later, so each
 // bank that no read claims writes its queue head.
@@ -30,6 +32,8 @@ module txenc_ilv_rsched
 
   input  logic [LINES-1:0][15:0]     avail,
   input  logic [LINES-1:0][6:0]      credit,
+  input  logic                       take_valid,
+  input  logic [1:0]                 take_line,
 
   input  logic [3:0]                 head_valid,
   input  logic [3:0][10:0]           head_addr,
@@ -60,8 +64,8 @@ module txenc_ilv_rsched
 
   localparam int WIN = 6;
 
-  // Longer than a read takes to reach the packer, so that a dry line has none in flight
-  localparam logic [2:0] DRY_CYCLES = 3'd7;
+  // Framer pauses shorter than this leave a line's stream in whole chunks
+  localparam logic [3:0] IDLE_CYCLES = 4'd15;
 
   // Read windows
   logic [LINES-1:0][WIN-1:0][14:0] win_word;
@@ -74,7 +78,8 @@ module txenc_ilv_rsched
   logic [LINES-1:0]               part_ready;
   logic [LINES-1:0][2:0]          part_len;
   logic [LINES-1:0]               part_prev;
-  logic [LINES-1:0][2:0]          dry_count;
+  logic [LINES-1:0][3:0]          idle_count;
+  logic [LINES-1:0]               head_open;
 
   // Choice
   logic [LINES-1:0][2:0] usable;
@@ -327,7 +332,8 @@ module txenc_ilv_rsched
       part_ready <= '0;
       part_len <= '0;
       part_prev <= '0;
-      dry_count <= '0;
+      idle_count <= '0;
+      head_open <= '0;
     end else begin
       for (int l = 0; l < LINES; l++) begin
         logic [1:0]  fill;
@@ -404,17 +410,18 @@ module txenc_ilv_rsched
         part_cum = in_flight + {3'd0, cut[2:0]};
         boundary = cut[3] & (cut[2:0] != 3'd0) & avail_covers(avail[l], part_cum)
                  & (credit[l] >= {1'b0, part_cum});
-        tail = (dry_count[l] == DRY_CYCLES) & ~avail[l][15] & (avail[l][5:0] > in_flight)
+        tail = (idle_count[l] == IDLE_CYCLES) & ~avail[l][15] & (avail[l][5:0] > in_flight)
              & (credit[l] >= {1'b0, avail[l][5:0]});
         part_ready[l] <= running[l] & (win_count[l] != 3'd0) & ~head_written & (boundary | tail);
         part_len[l] <= boundary ? cut[2:0] : 3'(avail[l][5:0] - in_flight);
         part_prev[l] <= part_taken[l];
 
-        if (!running[l] || win_count[l] == 3'd0 || head_written || (a_valid && a_line == 2'(l))) begin
-          dry_count[l] <= '0;
-        end else if (dry_count[l] != DRY_CYCLES) begin
-          dry_count[l] <= dry_count[l] + 3'd1;
+        if (!running[l] || (take_valid && take_line == 2'(l))) begin
+          idle_count[l] <= '0;
+        end else if (idle_count[l] != IDLE_CYCLES) begin
+          idle_count[l] <= idle_count[l] + 4'd1;
         end
+        head_open[l] <= running[l] & (win_count[l] != 3'd0) & ~head_written;
 
         // Line start
         if (init_valid && init_line == 2'(l)) begin
@@ -423,7 +430,8 @@ module txenc_ilv_rsched
           taken_prev[l] <= '0;
           part_ready[l] <= 1'b0;
           part_prev[l] <= 1'b0;
-          dry_count[l] <= '0;
+          idle_count[l] <= '0;
+          head_open[l] <= 1'b0;
           fresh[l] <= 1'b1;
           first_start[l] <= init_p0[2:0];
           next_word[l] <= init_p0[13:3];
@@ -434,7 +442,7 @@ module txenc_ilv_rsched
 
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      dry[l] = running[l] & (dry_count[l] == DRY_CYCLES);
+      dry[l] = running[l] & (idle_count[l] == IDLE_CYCLES) & head_open[l];
     end
   end
 
