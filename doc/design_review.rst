@@ -680,8 +680,8 @@ Defect in the RTL of release 1.3
 ================================
 
 The defect below lies in the RTL of both revisions of release 1.3. It is
-mended in ``rtl/`` at commits 9b1a154 and 1537c7d, which have not been
-placed and routed, so the layouts of release 1.3 keep it.
+mended in ``rtl/`` at commits 9b1a154, 1537c7d and 5ed7206, which release
+1.4 places and routes. The layouts of release 1.3 keep it.
 
 .. list-table::
    :header-rows: 1
@@ -697,22 +697,22 @@ placed and routed, so the layouts of release 1.3 keep it.
        chunk stalled every line. The read scheduler read a ring word only
        once it was written to its end (apart from the bytes up to a chunk
        end when P0 is not a multiple of 8), the packer queued only whole
-       chunks, and the window took 64 bits a refill. At I = D = 1 and no
-       parity, a line whose framer stops after the 12 bytes of a first
-       symbol of 96 data bits gets only its first chunk, so its turn waits
-       for bits that are readable, the symbol never ends and every later
-       strobe is ignored. This case was worked through the RTL.
+       chunks, and the window took 64 bits a refill. With line 0 at N = 20,
+       R = 0, I = D = 1 and 80 bits a symbol, and its framer stopped after
+       five beats (20 bytes), symbol 1 stopped at line 0's beat 3, every
+       later strobe was ignored, and the same held at N = 22, R = 2 and in
+       interleaved settings.
      - high
-     - A line whose head word is not written to its end and that has had no
-       read for seven cycles is dry, and reads the written bytes of that
-       word on their own. Once such a line's chunk queue is empty,
+     - A line whose framer has given the ring no byte for 15 cycles and
+       whose head word is not written to its end is dry, and reads the
+       written bytes of that word on their own. Once such a line's chunk
+       queue is empty and none of its reads is in flight,
        ``txenc_ilv_pack`` offers its partial chunk of 1 to 7 bytes with its
        byte count (``ck_len``), and ``txenc_bitx`` appends as many bits as
        the chunk holds. The specification states the rule in its sections
        Ring rule and Banks, writes and reads.
-     - test=starved_line's stopped-framer cases, with the framer stopped
-       inside a 64-bit chunk. They are not yet in the bench at commit
-       1537c7d, and this row gets their results on the RTL before and after
-       the mend when they have run. Commit 1537c7d reports one such case,
-       a 10-byte symbol at N = 20 after five framer beats, which stalled at
-       line 0's beat 3 before the mend and ends its symbol after it.
+     - test=starved_line's five stopped-framer cases (framer_stop_short,
+       framer_stop_parity, framer_stop_offset, framer_stop_codewords,
+       framer_stop_block). Each stalled the output on release 1.3's RTL
+       and passes on the mended RTL at 2 and at 4 tones a cycle
+       (runs/stopped_framer.rst).

@@ -307,17 +307,18 @@ written, so that a chunk never waits for later positions. The packers of all
 lines are kept filled, the active line first, so the next line's first chunks
 are ready before its turn.
 
-A line is dry when its head word, the next word to read, is not written to
-its end and no read of the line has been chosen for seven cycles, which is
-longer than a read takes to reach the packer. A dry line reads the written
-bytes of its head word on their own. Once the line is dry and its chunk
-queue is empty, the packer offers its partial chunk of 1 to 7 bytes itself
-as a short chunk, with its byte count (``ck_len``, where 0 stands for a
-whole chunk) and its empty bytes at 0. The bytes stay in order, because the
-short chunk follows every queued chunk. When it is taken, its bytes return
-to the line's credit, and the bit extractor appends only the bits that it
-holds. When the framer sends again, the rest of the head word is read as
-usual and the line's later bytes start a new chunk.
+A line is dry when its framer has given the ring no byte for 15 cycles and
+its head word, the next word to read, is not written to its end. A dry line
+reads the written bytes of its head word on their own. Once the line is dry,
+its chunk queue is empty and none of its reads is in flight, the packer
+offers its partial chunk of 1 to 7 bytes itself as a short chunk, with its
+byte count (``ck_len``, where 0 stands for a whole chunk) and its empty
+bytes at 0. The bytes stay in order, because the short chunk follows every
+queued chunk. When it is taken, its bytes return to the line's credit, and
+the bit extractor appends only the bits that it holds. When the framer sends
+again, the rest of the head word is read as usual and the line's later bytes
+start a new chunk. A line that is fed slowly but steadily is never dry, so
+its stream stays in whole chunks and its turns get 64 bits a refill.
 
 The bytes of one beat that fall in one word of one bank are written together,
 as one write with the bit mask. A beat therefore makes one to four bank

@@ -18,12 +18,20 @@ appended 64 bits a refill. A line whose data stopped inside a chunk kept up
 to 7 readable bytes in the ring or in its packer. A turn that needed them
 stalled on bits_short, and with it the symbol of every line.
 
-Commit 9b1a154 counts the cycles in which a line's head word is not written
-to its end and nothing of the line is read. After 7 such cycles the line is
-dry: the scheduler reads the written bytes of the head word on their own, the
-packer queues its partial chunk with its byte count (``ck_len``), and the bit
-extractor appends that many bits. Position P is then readable once
-n_in > P, as the Ring rule states.
+The mend took three commits. Commit 9b1a154 made a line dry after seven
+cycles in which its head word was unwritten and none of its words was read.
+A dry line read the written bytes of its head word on their own, the packer
+queued its partial chunk with its byte count (``ck_len``), and the bit
+extractor appended that many bits. Commit 1537c7d had the packer offer the
+partial chunk at its output once its queue was empty, in place of queueing
+it, which saved about 1,000 cells of synthesis. Commit 5ed7206 took the
+cycles since the framer's last byte in place of those since the last read:
+a reader that caught up with a slowly fed line, as while the rings first
+fill, had cut its stream into short chunks, and at 4 tones a cycle full load
+at D = 37, I = 5 then took 8,197 cycles for a symbol of 8,195. A line is now
+dry when its framer has given the ring no byte for 15 cycles and its head
+word is not written to its end (specification, Banks, writes and reads).
+Position P is then readable once n_in > P, as the Ring rule states.
 
 The testbench followed in two steps. The model's staging helpers
 (``framer_bytes`` and with it ``staged_bytes`` and ``first_beat_bytes``)
@@ -100,7 +108,8 @@ with tools/sim_build.sh and tools/sim_bench.sh:
    framer_stop_block      ERROR at cycle 5449: output stalled: 2 beats still expected, next line 0 symbol 1 beat 243
 
 In the first three, beat 3 of symbol 1 is the first that needs the bytes of
-the partial chunk (stream bits 128 and up). After, on commit 9b1a154's RTL:
+the partial chunk (stream bits 128 and up). After, on commit 5ed7206's RTL
+(the same lines as on 9b1a154's):
 
 .. code-block:: text
 
@@ -143,12 +152,35 @@ of ``txenc_apb``. Every line of the dry-line logic in ``txenc_ilv_rsched``,
 ``txenc_ilv_pack`` and ``txenc_bitx`` is covered. Sign-off's slowest run was
 test=interleaver at 9.7 s of its 40 s.
 
-With the byte rule for staging, test=interleaver's full-load margins moved by
-1 to 13 cycles at four settings, and at D = 43, I = 11 the margin before
-strobe 2 fell from 1,880 to 1,661 cycles, where that setting's first strobe
-now comes 10 cycles later after its enable. Every line is still staged at
-every strobe. The margins in the specification's tables (Banks, writes and
-reads) come from earlier runs and were not measured again.
+With the byte rule for staging and 9b1a154's RTL, test=interleaver's
+full-load margins moved by 1 to 13 cycles at four settings, and at D = 43,
+I = 11 the margin before strobe 2 fell from 1,880 to 1,661 cycles. That loss
+came from the short chunks that 9b1a154 cut from a slowly fed line, which
+5ed7206 removed (below). Every line was staged at every strobe.
+
+On the final RTL
+----------------
+
+The table above was run on 9b1a154's RTL. On commit 5ed7206's RTL, with the
+testbench of that commit, we ran again, one run at a time in the working
+copy with the simulator of tools/:
+
+=========================================  =====================  =====================
+Run                                        2 tones a cycle        4 tones a cycle
+=========================================  =====================  =====================
+The 12 runs                                12 pass                12 pass
+The five cases, each alone                 all pass               all pass
+test=interleaver, margin at D = 43,        1,946 and 1,982        not read
+I = 11, strobes 2 and 3 (cycles)
+=========================================  =====================  =====================
+
+The 4-tone build is a copy of ``rtl/`` with ``TONES_PER_CYCLE`` set to 4.
+At 4 tones a cycle on 1537c7d's RTL, framer_stop_codewords took 89 cycles
+for its 88 beats and full load at D = 37, I = 5 took 8,197 cycles for a
+symbol of 8,195 (the same run passed on 722170a's RTL); on 5ed7206's both
+pass (turn 4 in 88 cycles, framer_stop_block's turn 2 in 123). Sign-off's
+bench, coverage and mutant figures of the final RTL are in
+runs/release_1_4.rst.
 
 Each new check was seen to fail once on a bad input, in copies of the
 testbench: a stop at 24 framer bytes (its geometry check), line 0 expected to
@@ -161,7 +193,7 @@ Probe
 -----
 
 A random probe in a copy of the testbench (not kept) ran 1,100 stops on
-commit 9b1a154's RTL: legal N, R, I from 1 to 40 and D from 1 to 24,
+commit 9b1a154's RTL, and was not run again on 5ed7206's: legal N, R, I from 1 to 40 and D from 1 to 24,
 NT up to 300 with counts from 0 to 15, one to four turns, with and without
 the other lines fed, framer gaps of 0 to 95% while feeding and ``pc_ready``
 low 20% of the time. Every case ended its last turn, skipped the line at the
@@ -171,13 +203,6 @@ commit 722170a's RTL in its first case.
 Not run
 -------
 
-- Mutants, gate-level simulation and every later sign-off group.
-- The cases on a width-4 build (``TONES_PER_CYCLE`` = 4).
-- Seeds other than 1 for the 12 runs. Only the probe used other seeds.
-
-The specification still describes the old rule in places (Ring rule: a
-turn's last bits reach the bit extractor once n_in is past the end of their
-chunk; Banks, writes and reads: a word is read once written to its end;
-Bit extraction and trellis coding: chunks of 64 bits), and the integration
-notes still list the stopped framer as an open, unsimulated fault. Those
-documents were not changed here.
+- Seeds other than 1 for the 12 runs. Only the probe used other seeds, and
+  only on 9b1a154's RTL.
+- The 4-tone build ran the bench only, with no sign-off group.
