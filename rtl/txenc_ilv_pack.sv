@@ -5,9 +5,8 @@
 // 64-bit chunks into the line's chunk queue, whose head drives ck_data. Once the queue
 // is empty, the read scheduler finds the line dry and no read of the line is in flight,
 // the partial chunk itself is offered, with its byte count on ck_len, so that every byte
-// read reaches the bit extractor. A
-// line may only read as many bytes as its credit, which counts the free bytes of its
-// queue and partial chunk less the bytes in flight.
+// read reaches the bit extractor. A line may only read as many bytes as its credit, which
+// counts the free bytes of its queue and partial chunk less the bytes in flight.
 
 module txenc_ilv_pack
   import txenc_pkg::*;

@@ -8,11 +8,10 @@
 // first, so that no chunk waits for later positions. A line whose framer has given the ring
 // no byte for IDLE_CYCLES cycles and whose head word is not written to its end is dry: it reads
 // the bytes of that word that are written, and the packer passes on its partial chunk. A line
-// that is merely fed slowly is not dry, so its stream is not cut into short chunks.
-// Every cycle one line (the active line
-// first, then the following lines in turn) is chosen to read one word, or two in different
-// banks; the choice is registered, and the bank command follows one cycle later, so each
-// bank that no read claims writes its queue head.
+// that is merely fed slowly is not dry, so its stream is not cut into short chunks. Every
+// cycle one line (the active line first, then the following lines in turn) is chosen to
+// read one word, or two in different banks; the choice is registered, and the bank command
+// follows one cycle later, so each bank that no read claims writes its queue head.
 
 module txenc_ilv_rsched
   import txenc_pkg::*;
