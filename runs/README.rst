@@ -153,7 +153,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `mended_layout`_ 7       e02a46d      final layout         +0.63     0.00       +0.13     424       not kept    0    68,804 (62,902)
 `release_1_3`_ A         f052c5b      make signoff         +0.272    0.00       +0.149    424       7.364       0    68,804 (62,902)
 `release_1_3`_ B         f052c5b      make signoff         +0.278    0.00       +0.149    424       7.364       0    68,614 (62,152)
-`stopped_framer`_        e585866      bench and checks     --        --         --        --        --          --   --
+`stopped_framer`_        4ad3b24      bench and checks     --        --         --        --        --          --   --
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst

@@ -178,9 +178,15 @@ The 4-tone build is a copy of ``rtl/`` with ``TONES_PER_CYCLE`` set to 4.
 At 4 tones a cycle on 1537c7d's RTL, framer_stop_codewords took 89 cycles
 for its 88 beats and full load at D = 37, I = 5 took 8,197 cycles for a
 symbol of 8,195 (the same run passed on 722170a's RTL); on 5ed7206's both
-pass (turn 4 in 88 cycles, framer_stop_block's turn 2 in 123). Sign-off's
-bench, coverage and mutant figures of the final RTL are in
-runs/release_1_4.rst.
+pass (turn 4 in 88 cycles, framer_stop_block's turn 2 in 123).
+
+Sign-off's lock, design, bench and coverage groups passed on commit 0ba84c3,
+which has 5ed7206's logic. Lines were covered at 99.88% (1,614 of 1,616) and
+branches at 99.69% (653 of 655). Only ``abort`` in ``txenc_ilv_setup`` and
+the word-aligned branch of ``txenc_apb`` were missed, as before the mend, so
+the idle count and the packer's read-in-flight count are covered. The
+slowest run was test=interleaver at 10.6 s of its 40 s. Mutants were not
+run.
 
 Each new check was seen to fail once on a bad input, in copies of the
 testbench: a stop at 24 framer bytes (its geometry check), line 0 expected to
@@ -193,16 +199,15 @@ Probe
 -----
 
 A random probe in a copy of the testbench (not kept) ran 1,100 stops on
-commit 9b1a154's RTL, and was not run again on 5ed7206's: legal N, R, I from 1 to 40 and D from 1 to 24,
-NT up to 300 with counts from 0 to 15, one to four turns, with and without
-the other lines fed, framer gaps of 0 to 95% while feeding and ``pc_ready``
-low 20% of the time. Every case ended its last turn, skipped the line at the
+each of the RTLs of 9b1a154, 1537c7d and 0ba84c3: legal N and R, I from 1 to
+40 and D from 1 to 24, NT up to 300 with counts from 0 to 15, one to four
+turns, with and without the other lines fed, framer gaps of 0 to 95% while
+feeding and ``pc_ready`` low 20% of the time. Every case ended its last turn, skipped the line at the
 next strobe and matched the model when fed again. The same probe stalls on
 commit 722170a's RTL in its first case.
 
 Not run
 -------
 
-- Seeds other than 1 for the 12 runs. Only the probe used other seeds, and
-  only on 9b1a154's RTL.
+- Seeds other than 1 for the 12 runs. Only the probe used other seeds.
 - The 4-tone build ran the bench only, with no sign-off group.
