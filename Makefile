@@ -29,7 +29,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/txenc_func.sdc flow/parasitics.tcl flow
   flow/pdn.tcl flow/export.tcl flow/status_hooks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/apb_strip.tcl flow/streets.tcl flow/scan_stitch.tcl flow/spares.tcl flow/keepout_registers.tcl flow/clock_root.tcl flow/port_buffers.tcl
 CTS_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/txenc_func.sdc flow/clock_trunk.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/routing_layers.tcl flow/route_capacity.tcl flow/pdn.tcl tools/routed_repair.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/back_end.mk flow/apb_strip.tcl flow/routing_layers.tcl flow/route_capacity.tcl flow/pdn.tcl flow/reset_buffers.tcl tools/routed_repair.tcl
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 
 # Synthesis of a list of files: $(1) output folder, $(2) files

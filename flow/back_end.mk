@@ -26,7 +26,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_capacity.tcl
 # sign-off (runs/clock_signoff.rst), so the repair aims 0.85 ns past zero,
 # and holds slew and load a tenth inside the cells' limits (2.507 ns and
 # 300 fF).
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/reset_buffers.tcl
+export ROUTED_REPAIR_TCL = $(FLOW_DIR)/../tools/routed_repair.tcl
 export ROUTED_SETUP_MARGIN = 0.85
 export ROUTED_HOLD_MARGIN = 0.1
 export ROUTED_MAX_TRANSITION = 2.25
