@@ -154,6 +154,14 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `release_1_3`_ A         f052c5b      make signoff         +0.272    0.00       +0.149    424       7.364       0    68,804 (62,902)
 `release_1_3`_ B         f052c5b      make signoff         +0.278    0.00       +0.149    424       7.364       0    68,614 (62,152)
 `stopped_framer`_        4ad3b24      bench and checks     --        --         --        --        --          --   --
+`release_1_4`_ 1         1537c7d      GDS                  +0.596    0.00       +0.117    486       not kept    0    69,591 (63,848)
+`release_1_4`_ 2         5ed7206      GDS                  +0.673    0.00       +0.135    503       not kept    0    70,603 (65,080)
+`release_1_4`_ 3         387f0c4      GDS                  +0.726    0.00       +0.140    654       not kept    0    70,603 (65,080)
+`release_1_4`_ 4         uncommitted  GDS                  +0.627    0.00       +0.140    3,222     not kept    0    70,603 (65,080)
+`release_1_4`_ 5         uncommitted  Rev B (failed)       not kept  not kept   not kept  not kept  not kept    --   70,603 (65,080)
+`release_1_4`_ 6         5db8b28      GDS                  +0.673    0.00       +0.135    503       7.377       0    70,603 (65,080)
+`release_1_4`_ A         5db8b28      sign-off (whole)     +0.247    0.00       +0.130    503       7.377       0    70,603 (65,080)
+`release_1_4`_ B         5db8b28      sign-off (whole)     +0.245    0.00       +0.130    503       7.377       0    69,748 (63,568)
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -202,3 +210,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _mended_layout: mended_layout.rst
 .. _release_1_3: release_1_3.rst
 .. _stopped_framer: stopped_framer.rst
+.. _release_1_4: release_1_4.rst

@@ -6,7 +6,7 @@ control logic, and needs 85% and 70% caught. Each survivor is answered with a
 better test in the bench or proved equal to the RTL (``make mutant-equiv``)
 by the equivalence checker, or by an open formal proof where the checker
 gives no answer or cannot state the claim. On the current RTL every survivor
-is proved equal (section Release 1.3).
+is proved equal but mutant 11 (section Release 1.4).
 
 ==========  ========================================  ======================================
 Run         Score (all / control)                     Survivors
@@ -485,3 +485,54 @@ printed:
    mutant_28: PASS (proved equal to the RTL)
 
 The bad inputs of the last section were not run again on the mended RTL.
+
+Release 1.4
+-----------
+
+The mend of finding 39 changed the read scheduler, the packer and the bit
+extractor. Sign-off's mutant check on that RTL left the same three
+survivors, 2, 11 and 28, with 27 of 30 and 20 of 20 caught on both
+revisions (runs/release_1_4.rst). 11 is still the credit compare of line
+0's third window word, now at line 395 of ``txenc_ilv_rsched.sv``, which
+``mutant_10.patch`` holds and which applies with an offset.
+
+``make mutant-equiv THREADS=4`` ran in the working copy at commit 387f0c4,
+whose RTL is release 1.4's, and printed:
+
+.. code-block:: text
+
+   mutant_2: the equivalence checker did not pass (exit 2), so the open proof stands in
+   mutant_2: mutant_2_queue proved by k-induction, depth 1, 25 s
+   mutant_2: mutant_2_bound proved by k-induction, depth 1, 48 s
+   mutant_2: mutant_2_proof proved by k-induction, depth 1, 3 s
+   mutant_2: PASS (proved equal to the RTL by the open proof)
+   mutant_10: unit txenc_ilv, 5 boxed modules, synthesis 4 s, equivalence 1351 s
+   mutant_10: FAIL (not proved equal to the RTL, see build/mutant_equiv/10/equivalence.log)
+   mutant_28: unit txenc_ilv, 6 boxed modules, synthesis 2 s, equivalence 116 s
+   mutant_28: PASS (proved equal to the RTL)
+
+So the target fails. For mutant 10 the checker found a difference on the
+interleaver unit, with the write side boxed and its outputs free:
+
+.. code-block:: text
+
+   Found difference for PO: g_queue[2].u_queue.pop (index 0)
+
+The mutant lets line 0 read its third window word with up to 4 bytes less
+credit than the word needs. Before the mend the packer's credit and the
+window's byte sums kept a fixed offset modulo 8, since every chunk ended at
+its place counted from P0, so the clipped bit never changed the compare. A
+dry line's partial chunk now restarts the packer's chunks at any byte, so
+that offset can change, and the compare can then let a read go that the
+credit does not cover. We did not find whether the free write side of the
+unit reaches such a state in a way that the block's own write side can.
+
+Two probes in copies of the testbench with the mutant applied, not kept,
+did not catch it: framer_stop_short, framer_stop_parity and
+framer_stop_offset with 40 more symbols after line 0 is fed again, and line
+0 alone at I = 4, D = 3 (P0 = 9) with a 2,048-tone table of heavy counts,
+its framer stopped for 300 cycles after 1,003 bytes and then fed for six
+symbols. Mutant 11 is therefore neither caught by the bench nor proved
+equal on release 1.4's RTL, and stays open: it needs a case that fills
+line 0's packer to its credit after a short chunk, with P0 not a multiple of
+8, or a proof on a unit that keeps the write side.
