@@ -3336,6 +3336,21 @@ module txenc_tb;
     check_status(4'h0, 1'b0);
   endtask
 
+  // Line 0, its framer stopped, is skipped at the next strobe, then runs once fed again
+  task automatic skip_and_feed_line0();
+    starve_mask = 4'h1;
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+
+    starve_mask = 4'h0;
+    feed_limit[0] = -1;
+    wait_staged(4'h1, 4'h0, 20000);
+    strobe(4'h0);
+    wait_symbol_done();
+    check_status(4'h0, 1'b0);
+  endtask
+
   // One interleaved line whose framer stops after 37,952 data bytes (N = 110,
   // R = 2, so n_in = 38,654). With I = 136 and D = 61, P0 = 8,235 is 3 mod 8, so
   // every chunk of the line's stream straddles two ring words. A table of 9,733
@@ -3371,17 +3386,7 @@ module txenc_tb;
              sent[0], model.lines[0].bit_pos, length);
     if (length != model.line_beats(0))
       fail($sformatf("turn 25 took %0d cycles for %0d beats", length, model.line_beats(0)));
-    starve_mask = 4'h1;
-    strobe(4'h0);
-    wait_symbol_done();
-    check_status(4'h0, 1'b0);
-
-    starve_mask = 4'h0;
-    feed_limit[0] = -1;
-    wait_staged(4'h1, 4'h0, 20000);
-    strobe(4'h0);
-    wait_symbol_done();
-    check_status(4'h0, 1'b0);
+    skip_and_feed_line0();
   endtask
 
   // Ring bytes of a line after f framer bytes, parity counted once its codeword is complete
@@ -3544,17 +3549,7 @@ module txenc_tb;
     if (sent[0] != feed || model.lines[0].bit_pos != longint'(turns) * bits)
       fail($sformatf("bench: turn %0d ended at stream bit %0d with %0d framer bytes", turns, model.lines[0].bit_pos,
                      sent[0]));
-    starve_mask = 4'h1;
-    strobe(4'h0);
-    wait_symbol_done();
-    check_status(4'h0, 1'b0);
-
-    starve_mask = 4'h0;
-    feed_limit[0] = -1;
-    wait_staged(4'h1, 4'h0, 20000);
-    strobe(4'h0);
-    wait_symbol_done();
-    check_status(4'h0, 1'b0);
+    skip_and_feed_line0();
   endtask
 
   task automatic run_framer_stop_short();
