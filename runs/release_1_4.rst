@@ -189,6 +189,9 @@ Other runs on this content
   full-load sweep. Its testbench and placement are those of 5db8b28, since
   387f0c4's change to the placement was taken out again, and its RTL differs
   only in two comments; its lock check was not applicable there.
+- Commit 23afe64 after 5db8b28 moves the stopped-framer cases' common tail
+  into one task; test=starved_line and the cases alone printed the same beats
+  and cycles, and Rev B's patched bench passed test=starved_line.
 - ``make mutant-equiv`` proved survivors 2 and 28 equal and failed on 11
   (runs/mutants.rst).
 - In the working copy on this content, ``signoff run --only lock`` passed
