@@ -536,3 +536,70 @@ symbols. Mutant 11 is therefore neither caught by the bench nor proved
 equal on release 1.4's RTL, and stays open: it needs a case that fills
 line 0's packer to its credit after a short chunk, with P0 not a multiple of
 8, or a proof on a unit that keeps the write side.
+
+Probes on release 1.4's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second round of probes ran on the RTL of commit cba1e47 (release 1.4's),
+with ``tests/cases/mutants/mutant_10_probe.patch`` applied to copies of the
+RTL and bench. The patch adds a print to the read scheduler on every cycle
+where, for any line and any of its four window words, the word is written,
+the words before it are ready, the credit lies below the word's byte sum and
+bit 2 of that sum is set, and the credit still covers the sum with bit 2
+cleared: the cycles where clearing that bit would change a ready decision.
+For line 0 and word 2 this is exactly the decision that mutant 11 changes.
+The probe changes no logic.
+
+==========================================  ====  ====================================
+Run                                         Runs  Cycles printed
+==========================================  ====  ====================================
+the bench's 12 runs                         12    224, all in test=starved_line, on
+                                                  line 0, words 0 and 1
+framer_stop_offset, then 40 more symbols    1     words 0 and 1 only
+(probe_offset_more)
+line 0 alone or beside three fed lines,     21    none, or words 0 and 1 only
+P0 = 4, 6, 8 or 9, its framer stopped for
+30 to 20,000 cycles at random and fed
+again, 40 to 100 symbols (probe_stops)
+framer_stop_offset's start with lines 1 to  33    words 0 and 1 only
+3 at 64 to 2,048 tones, some interleaved
+(I = 5, D = 37; I = 7, D = 20), line 0 fed
+again 0 to 600 cycles into the symbol that
+skips it (probe_offset_loaded)
+==========================================  ====  ====================================
+
+One probe_stops run had I = 2 and D = 4, which are not coprime and so not a
+legal setting; the bench failed it at the first beat. Thirteen runs of an
+earlier variant, with random framer gaps in place of stops and not kept in
+the patch, printed nothing. No run reached the mutant's decision: word 2 was
+never printed. The prints
+at word 0 are line 0 waiting with a credit of 6 bytes for the 7 bytes left
+of its head word, after a part read to a chunk boundary (P0 = 9).
+
+What such a cycle needs, worked out by hand from the RTL and not proved:
+
+- After the words before it, every window word holds 8 bytes, so word 2's
+  sum is word 0's plus 16. The mutant differs only where the credit is at
+  least word 2's sum less 4 but below it, so at least 12 bytes above word
+  0's sum.
+- Credit and sums keep fixed offsets modulo 8, set by P0 and by the point of
+  the line's last partial chunk. With P0 mod 8 = s and that point at stream
+  byte X, the bit is set and the credit in range only if s is 1 to 4,
+  (X + s) mod 8 is 5, 6, 7 or 0, and the line's next read starts at a chunk
+  boundary, after a part read. framer_stop_offset (s = 1, X = 23) meets the
+  first two, and its probes reach the chunk boundary; that is the wait with
+  a credit of 6 above.
+- From such a wait the credit must rise by 12 bytes or more before the line
+  reads, which takes one cycle once it is ready. One chunk taken by the bit
+  extractor frees at most 8 bytes, so the extractor must take two chunks in
+  consecutive cycles, or the line must lose the choice to other lines for as
+  long, or the written count must rise by 16 bytes or more in one step. In
+  every probe the written count of line 0 rose 4 bytes a step, and at two
+  tones a cycle the extractor appends two chunks in consecutive cycles only
+  when a window holds fewer bits than its next beat takes.
+- In the cases worked through, the early read changes the output only if no
+  chunk is taken in the two cycles after it: the credit then falls below
+  zero and wraps.
+
+So mutant 11 stays open: neither caught nor proved equal. The probes leave
+it open whether the block can reach that cycle at all.
