@@ -188,6 +188,43 @@ six, two changed by 5 and 8 cycles, and the probes run alone gave the
 sweep's figures at D = 43, I = 11 and D = 49, I = 3. In the new run
 test=interleaver gave the sweep's figures at all five of its settings.
 
+Run on release 1.4's RTL
+------------------------
+
+Release 1.4's read scheduler waits IDLE_CYCLES = 15 cycles with no framer
+byte, not seven, before it finds a line dry, and also needs the head word
+open (specification, Ring rule). ``make ilv-sweep ILV_SWEEP_THREADS=4`` ran
+on the RTL and testbench of commit cba1e47 (release 1.4's RTL) in the
+working copy, beside two extra-rule DRC runs and, for its last half, two
+release runs:
+
+.. code-block:: text
+
+   ilv-sweep: 3143 settings in 41.8 min at 4 runs at once: 31 miss, 3112 pass
+
+The same 31 settings at I = 2 missed. Every other setting was staged at
+every strobe, with 16,387-cycle symbols, a strobe latency of 8 and all
+49,152 beats matching the model. Its summary is kept as
+``runs/ilv_sweep_release_1_4.csv``.
+
+=====  =====  ==================  ==================  ==================
+D      I      Smallest margin     Smallest margin     Smallest margin
+              before (ddd0702)    on 1537c7d          on cba1e47
+=====  =====  ==================  ==================  ==================
+49     3      266                 242                 266
+37     3      796                 768                 796
+43     11     1,946               1,406               1,946
+53     11     1,890               1,865               1,890
+35     12     2,107               2,191               2,146
+=====  =====  ==================  ==================  ==================
+
+From I = 4 up the smallest margin is 1,890 cycles at D = 53, I = 11, then
+1,946 at D = 43, I = 11 and 2,146 at D = 35, I = 12; at I = 3 the margins run
+from 266 to 5,898 cycles and at I = 1 from 5,895. The margins lost on
+1537c7d came back, which fits the dry-line reads of that RTL, since a line
+that catches up with its writes at full load now waits 15 cycles and needs
+an open head word before it reads part of a word. That was not traced.
+
 The first run, recorded with commit b79855b on the RTL of that time (release
 1.0's, before the chunk-grant fix) with the margin of 64 bytes, swept
 3,239 settings: 31 missed (I = 2, short by up to 8,004 and 11,664 framer
