@@ -527,9 +527,9 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    // Every line disabled, fed without limit, STATUS clean, before a run that
    // sets up its own lines
    task automatic clear_lines();
-@@ -3693,6 +4043,18 @@
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -3656,6 +4006,18 @@
+     run_go = 1'b1;
+     wait (run_done);
  
 +    // Rev B cases, each after the run of its name
 +    if (REV_B) begin

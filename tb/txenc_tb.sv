@@ -3614,6 +3614,9 @@ module txenc_tb;
 
   //--------------------------------------------------------------------------
   // Main sequence
+  // Start and end of the run named by +test (initial blocks after the main one)
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
   int watchdog_cycles = 300000;
   string settings_file;
 
@@ -3643,50 +3646,15 @@ module txenc_tb;
     apb_rst_n = 1'b1;
     wait_cycles(6);
 
-    case (test_name)
-      "workload": run_workload();
-      "traffic": run_traffic();
-      "backpressure": run_backpressure();
-      "interleaver": begin
-        run_interleaver();
-        run_full_load();
-      end
-      "full_load": run_full_load();
-      "bit_tables": begin
-        run_odd_points();
-        run_trellis_code();
-        run_bit_tables();
-        run_termination();
-        run_half_beat();
-      end
-      "termination": run_termination();
-      "half_beat": run_half_beat();
-      "odd_points": run_odd_points();
-      "trellis_code": run_trellis_code();
-      "sync_strobe": run_sync_strobe();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "bist": run_bist();
-      "registers": run_registers();
-      "ring_full": begin
-        run_ring_full();
-        run_ring_capacity();
-        run_ring_margin();
-      end
-      "framer_stop": run_framer_stop();
-      "framer_stop_interleaved": run_framer_stop_interleaved();
-      "framer_stop_short": run_framer_stop_short();
-      "framer_stop_parity": run_framer_stop_parity();
-      "framer_stop_offset": run_framer_stop_offset();
-      "framer_stop_codewords": run_framer_stop_codewords();
-      "framer_stop_block": run_framer_stop_block();
-      "ring_margin": run_ring_margin();
-      "ring_capacity": run_ring_capacity();
-      "ilv_rates": run_ilv_rates();
-      "gap_backpressure": run_gap_backpressure();
-      "starved_line": run_starved_line();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // The run named by +test starts in its own initial block below
+    if (!(test_name inside {"workload", "traffic", "backpressure", "interleaver", "full_load", "bit_tables", "termination",
+                            "half_beat", "odd_points", "trellis_code", "sync_strobe", "core_reset", "apb_reset", "bist",
+                            "registers", "ring_full", "framer_stop", "framer_stop_interleaved", "framer_stop_short",
+                            "framer_stop_parity", "framer_stop_offset", "framer_stop_codewords", "framer_stop_block",
+                            "ring_margin", "ring_capacity", "ilv_rates", "gap_backpressure", "starved_line"}))
+      fail($sformatf("unknown test %s", test_name));
+    run_go = 1'b1;
+    wait (run_done);
 
     // dry lines and stopped framers, after the starved line
     if (test_name == "starved_line") begin
@@ -3709,6 +3677,240 @@ module txenc_tb;
                model.symbols, latency_last, latency_max, cycle);
       $display("BENCH PASS");
       $finish;
+    end
+  end
+
+  // One initial block a run, so that the simulator builds each as a routine of
+  // its own. With every run inlined into the main block, the C++ compile of that
+  // one routine took about 20 minutes (runs/ci_time.rst).
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "traffic") begin
+      run_traffic();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "interleaver") begin
+      run_interleaver();
+      run_full_load();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "full_load") begin
+      run_full_load();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "bit_tables") begin
+      run_odd_points();
+      run_trellis_code();
+      run_bit_tables();
+      run_termination();
+      run_half_beat();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "termination") begin
+      run_termination();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "half_beat") begin
+      run_half_beat();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "odd_points") begin
+      run_odd_points();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "trellis_code") begin
+      run_trellis_code();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "sync_strobe") begin
+      run_sync_strobe();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "apb_reset") begin
+      run_apb_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "bist") begin
+      run_bist();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ring_full") begin
+      run_ring_full();
+      run_ring_capacity();
+      run_ring_margin();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "framer_stop") begin
+      run_framer_stop();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "framer_stop_interleaved") begin
+      run_framer_stop_interleaved();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "framer_stop_short") begin
+      run_framer_stop_short();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "framer_stop_parity") begin
+      run_framer_stop_parity();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "framer_stop_offset") begin
+      run_framer_stop_offset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "framer_stop_codewords") begin
+      run_framer_stop_codewords();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "framer_stop_block") begin
+      run_framer_stop_block();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ring_margin") begin
+      run_ring_margin();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ring_capacity") begin
+      run_ring_capacity();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ilv_rates") begin
+      run_ilv_rates();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "gap_backpressure") begin
+      run_gap_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "starved_line") begin
+      run_starved_line();
+      run_done = 1'b1;
     end
   end
 
