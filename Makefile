@@ -374,12 +374,29 @@ check-tools:
 	@test -d $(PLATFORM_DIR) || { echo "check-tools: no ihp-sg13g2 platform in $(FLOW_HOME)"; exit 1; }
 	@test -d $(SRAM_DIR) || { echo "check-tools: no ihp-sg13g2 SRAM views in $(PDK_ROOT)"; exit 1; }
 
-# Every step runs, and the target fails if any of them failed
+# Every step runs, and the target fails if any of them failed. The three
+# parts share no file and run side by side: the sign-off checks of Rev A and
+# of Rev B's patched copies, which spend most of their time compiling
+# simulation models on one thread each, and the flow to placement with the
+# checks on it. Each part's output is printed once all have ended.
+CI_LOGS := build/ci-logs
+
 ci:
-	@status=0; \
-	signoff run signoff/txenc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS) || status=1; \
-	{ $(MAKE) revb-rtl && signoff run signoff/txenc_revb.toml --only lock,design,bench --out build/signoff-ci-revb -j $(THREADS); } || status=1; \
-	$(MAKE) -k place check-resets check-resets-cases lec early check-floorplan check-hooks scan-sim xprop-sim check-base-layers-cases || status=1; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	{ signoff run signoff/txenc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS) \
+	  > $(CI_LOGS)/signoff-reva.log 2>&1; echo $$? > $(CI_LOGS)/signoff-reva.rc; } & \
+	{ { $(MAKE) revb-rtl && signoff run signoff/txenc_revb.toml --only lock,design,bench --out build/signoff-ci-revb -j $(THREADS); } \
+	  > $(CI_LOGS)/signoff-revb.log 2>&1; echo $$? > $(CI_LOGS)/signoff-revb.rc; } & \
+	{ $(MAKE) -k place check-resets check-resets-cases lec early check-floorplan check-hooks scan-sim xprop-sim check-base-layers-cases \
+	  > $(CI_LOGS)/flow.log 2>&1; echo $$? > $(CI_LOGS)/flow.rc; } & \
+	wait; \
+	status=0; \
+	for part in signoff-reva signoff-revb flow; do \
+	  echo "== ci: $$part"; cat $(CI_LOGS)/$$part.log; \
+	  rc=$$(cat $(CI_LOGS)/$$part.rc 2>/dev/null || echo missing); \
+	  echo "== ci: $$part ended with status $$rc"; \
+	  [ "$$rc" = 0 ] || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; echo "ci: PASS"
 
 clean:
