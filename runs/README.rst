@@ -164,6 +164,8 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `release_1_4`_ B         5db8b28      sign-off (whole)     +0.245    0.00       +0.130    503       7.377       0    69,748 (63,568)
 `release_1_4`_ rel A     cba1e47      sign-off (release)   +0.247    0.00       +0.130    503       7.377       0    70,603 (65,080)
 `release_1_4`_ rel B     cba1e47      sign-off (release)   +0.245    0.00       +0.130    503       7.377       0    69,748 (63,568)
+`release_1_4`_ extra A   5db8b28      extra DRC rules      --        --         --        --        7.377       0    70,603 (65,080)
+`release_1_4`_ extra B   5db8b28      extra DRC, stopped   --        --         --        --        7.377       --   69,748 (63,568)
 `ilv_sweep`_ 3           1537c7d      sweep, I = 2 misses  --        --         --        --        --          --   --
 `ilv_sweep`_ 4           cba1e47      sweep, I = 2 misses  --        --         --        --        --          --   --
 `mutants`_ 5             cba1e47      mutant probes        --        --         --        --        --          --   --

@@ -221,6 +221,31 @@ ran the kit's 590 main rules with no marker and notes that the extra rules
 were not run, as for every design of over 10,000 cells, and that density
 was not checked.
 
+Extra DRC rules
+---------------
+
+The kit's extra rules, which whole sign-off runs leave out at this size, ran
+on copies of both revisions' ``6_final.def`` and ``6_final.gds`` from the
+working copy (the DEF hashes above), each with ``signoff run
+signoff/txenc_drc_extra.toml --only drc -j 3 -D layout=FOLDER`` and its own
+``--out``, side by side from the start, later beside the release runs and
+the full-load sweep. A guard that we ran beside them stopped Rev B's run
+after 48 minutes, when the machine's available memory fell to 2 GB during
+the release runs; its parts had not ended, and it was not started again,
+since a run takes over three hours. Rev A's run ended:
+
+.. code-block:: text
+
+   txenc_drc_extra, Rev A of release 1.4 (12,387 s, 3 h 26 min):
+   PASS  gds/wires  0 shapes of the database are missing from the GDS
+   PASS  gds/cells  0 cells differ between the GDS and the database
+   PASS  deck       ran 862 KLayout rules; markers in .../drc
+   figures: drc_violations=0
+
+The verdict line reads SIGNOFF PARTIAL because ``--only drc`` runs one
+check; that check passed with every rule of the deck and no marker. The SRAM
+macros are black boxes, as in every DRC run, and density was not checked.
+
 Other runs on this content
 --------------------------
 
@@ -241,12 +266,14 @@ Other runs on this content
 - ``make ilv-sweep`` on the RTL of commit cba1e47: 31 misses at I = 2,
   every other setting staged (runs/ilv_sweep.rst).
 - Probes for mutant 11 on the RTL of commit cba1e47 (runs/mutants.rst).
+- Commit a17ddcc starts each bench run in an initial block of its own
+  (runs/ci_time.rst); the 12 runs printed the same lines as before on both
+  revisions.
 
 What was not run
 ----------------
 
 - ``make signoff`` as one target: its parts ran as above, the two sign-off
   runs side by side instead of one after the other.
-- The kit's extra DRC rules on release 1.4's layouts (about five hours each
-  at three jobs).
+- The kit's extra DRC rules on Rev B's layout to their end (above).
 
