@@ -169,6 +169,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `ilv_sweep`_ 3           1537c7d      sweep, I = 2 misses  --        --         --        --        --          --   --
 `ilv_sweep`_ 4           cba1e47      sweep, I = 2 misses  --        --         --        --        --          --   --
 `mutants`_ 5             cba1e47      mutant probes        --        --         --        --        --          --   --
+`ci_time`_                ac7a427      CI                   --        --         --        --        --          --   --
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
 .. _floorplan_grid: floorplan_grid.rst
@@ -205,6 +206,7 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _revb_eco: revb_eco.rst
 .. _trellis_termination: trellis_termination.rst
 .. _release_1_0: release_1_0.rst
+.. _ci_time: ci_time.rst
 .. _ilv_sweep: ilv_sweep.rst
 .. _reset_overlap: reset_overlap.rst
 .. _reva_grant_eco: reva_grant_eco.rst
