@@ -3683,236 +3683,43 @@ module txenc_tb;
   // One initial block a run, so that the simulator builds each as a routine of
   // its own. With every run inlined into the main block, the C++ compile of that
   // one routine took about 20 minutes (runs/ci_time.rst).
-  initial begin
-    wait (run_go);
-    if (test_name == "workload") begin
-      run_workload();
-      run_done = 1'b1;
+  `define TXENC_RUN(NAME, CALLS) \
+    initial begin \
+      wait (run_go); \
+      if (test_name == NAME) begin \
+        CALLS \
+        run_done = 1'b1; \
+      end \
     end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "traffic") begin
-      run_traffic();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "backpressure") begin
-      run_backpressure();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "interleaver") begin
-      run_interleaver();
-      run_full_load();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "full_load") begin
-      run_full_load();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "bit_tables") begin
-      run_odd_points();
-      run_trellis_code();
-      run_bit_tables();
-      run_termination();
-      run_half_beat();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "termination") begin
-      run_termination();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "half_beat") begin
-      run_half_beat();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "odd_points") begin
-      run_odd_points();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "trellis_code") begin
-      run_trellis_code();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "sync_strobe") begin
-      run_sync_strobe();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "core_reset") begin
-      run_core_reset();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "apb_reset") begin
-      run_apb_reset();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "bist") begin
-      run_bist();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "registers") begin
-      run_registers();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "ring_full") begin
-      run_ring_full();
-      run_ring_capacity();
-      run_ring_margin();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "framer_stop") begin
-      run_framer_stop();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "framer_stop_interleaved") begin
-      run_framer_stop_interleaved();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "framer_stop_short") begin
-      run_framer_stop_short();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "framer_stop_parity") begin
-      run_framer_stop_parity();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "framer_stop_offset") begin
-      run_framer_stop_offset();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "framer_stop_codewords") begin
-      run_framer_stop_codewords();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "framer_stop_block") begin
-      run_framer_stop_block();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "ring_margin") begin
-      run_ring_margin();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "ring_capacity") begin
-      run_ring_capacity();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "ilv_rates") begin
-      run_ilv_rates();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "gap_backpressure") begin
-      run_gap_backpressure();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "starved_line") begin
-      run_starved_line();
-      run_done = 1'b1;
-    end
-  end
+  `TXENC_RUN("workload", run_workload();)
+  `TXENC_RUN("traffic", run_traffic();)
+  `TXENC_RUN("backpressure", run_backpressure();)
+  `TXENC_RUN("interleaver", run_interleaver(); run_full_load();)
+  `TXENC_RUN("full_load", run_full_load();)
+  `TXENC_RUN("bit_tables", run_odd_points(); run_trellis_code(); run_bit_tables(); run_termination(); run_half_beat();)
+  `TXENC_RUN("termination", run_termination();)
+  `TXENC_RUN("half_beat", run_half_beat();)
+  `TXENC_RUN("odd_points", run_odd_points();)
+  `TXENC_RUN("trellis_code", run_trellis_code();)
+  `TXENC_RUN("sync_strobe", run_sync_strobe();)
+  `TXENC_RUN("core_reset", run_core_reset();)
+  `TXENC_RUN("apb_reset", run_apb_reset();)
+  `TXENC_RUN("bist", run_bist();)
+  `TXENC_RUN("registers", run_registers();)
+  `TXENC_RUN("ring_full", run_ring_full(); run_ring_capacity(); run_ring_margin();)
+  `TXENC_RUN("framer_stop", run_framer_stop();)
+  `TXENC_RUN("framer_stop_interleaved", run_framer_stop_interleaved();)
+  `TXENC_RUN("framer_stop_short", run_framer_stop_short();)
+  `TXENC_RUN("framer_stop_parity", run_framer_stop_parity();)
+  `TXENC_RUN("framer_stop_offset", run_framer_stop_offset();)
+  `TXENC_RUN("framer_stop_codewords", run_framer_stop_codewords();)
+  `TXENC_RUN("framer_stop_block", run_framer_stop_block();)
+  `TXENC_RUN("ring_margin", run_ring_margin();)
+  `TXENC_RUN("ring_capacity", run_ring_capacity();)
+  `TXENC_RUN("ilv_rates", run_ilv_rates();)
+  `TXENC_RUN("gap_backpressure", run_gap_backpressure();)
+  `TXENC_RUN("starved_line", run_starved_line();)
+  `undef TXENC_RUN
 
   // Watchdog
   initial begin
