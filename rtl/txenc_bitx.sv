@@ -3,10 +3,12 @@
 // Each line keeps a 128-bit window of its interleaved stream (bit 0 is the next bit) and a count of the
 // valid bits in it, which carry over to the line's next symbol. In one register stage the word in the
 // issue register takes the data bits of its pairs from its line's window, runs them through the chained
-// trellis steps and shifts the window on, while a chunk of up to 64 bits is appended whenever at most 64
-// bits remain. A chunk is shorter only when the interleaver had no more bytes of the line to pass on.
-// A line out of turn refills through the same path in the cycles when no word waits in the issue register.
-// Chunks reach the windows through a registered grant, a transit register and a small queue per line.
+// trellis steps and shifts the window on, while the chunk at the head of the line's queue, of up to 64
+// bits, is appended whenever at most 64 bits remain. A line out of turn refills through the same path in
+// the cycles when no word waits in the issue register. Chunks reach the windows through a registered
+// grant, a transit register and a small queue per line. The interleaver passes a short chunk only when it
+// had no more bytes of the line; the queue joins the bytes that follow such a chunk to it, so every entry
+// but the last holds a whole 64-bit chunk.
 module txenc_bitx
   import txenc_pkg::*;
 #(
@@ -79,6 +81,8 @@ module txenc_bitx
   // turn first. A granted chunk crosses in two register stages, the transit
   // register and then the line's queue of three, which keeps one chunk a cycle
   // for the line in turn and the first chunks of the other lines at hand.
+  // A chunk that reaches a queue whose last entry is short fills that entry up
+  // to 64 bits, and only its remaining bytes take a new entry.
   localparam int QUEUE_DEPTH = 3;
 
   logic [LINES-1:0]                          grant;
@@ -93,6 +97,14 @@ module txenc_bitx
   logic [LINES-1:0]                          queue_push;
   logic [LINES-1:0]                          queue_pop;
   logic [LINES-1:0][1:0]                     count_next;
+  logic [LINES-1:0]                          join_tail;
+  logic [LINES-1:0]                          new_entry;
+  logic [LEN_W-1:0]                          tail_len;
+  logic [LEN_W:0]                            join_sum;
+  logic [LEN_W-1:0]                          joined_len;
+  logic [LEN_W-1:0]                          spill_len;
+  logic [CHUNK_W-1:0]                        join_low;
+  logic [CHUNK_W-1:0]                        join_high;
   logic [LINES-1:0]                          room;
   logic [LINES-1:0]                          grant_next;
   logic [LINE_W-1:0]                         grant_line_next;
@@ -114,10 +126,33 @@ module txenc_bitx
     transit_len <= ck_len[grant_line];
   end
 
-  // Queue levels and the next grant
+  // Joining the transit chunk to a short last entry of its line's queue. A byte
+  // count of 0 stands for a whole chunk. The transit chunk's first bytes fill the
+  // entry from its count on (join_low), and the bytes that do not fit start a new
+  // entry (join_high). Bytes above a chunk's count are 0, so both stay 0 above
+  // their counts. A last entry that the window takes in this cycle is not joined.
+  always_comb begin
+    case (queue_count[transit_line])
+      2'd1: tail_len = queue_len[transit_line][0];
+      2'd2: tail_len = queue_len[transit_line][1];
+      2'd3: tail_len = queue_len[transit_line][2];
+      default: tail_len = '0;
+    endcase
+  end
+
+  assign join_sum = {1'b0, tail_len} + ((transit_len == '0) ? (LEN_W + 1)'(CHUNK_W / 8) : {1'b0, transit_len});
+  assign joined_len = join_sum[LEN_W] ? '0 : join_sum[LEN_W-1:0];
+  assign spill_len = join_sum[LEN_W-1:0];
+  assign join_low = transit_data << {tail_len, 3'd0};
+  assign join_high = transit_data >> (CHUNK_W - {tail_len, 3'd0});
+
+  // Queue levels and the next grant. A push takes at most one new entry, so the
+  // room for a grant counts each push as one.
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
       queue_push[l] = transit_valid & (transit_line == LINE_W'(l)) & line_en[l];
+      join_tail[l] = queue_push[l] & (tail_len != '0) & ~(queue_pop[l] & (queue_count[l] == 2'd1));
+      new_entry[l] = queue_push[l] & (~join_tail[l] | (join_sum[LEN_W] & (spill_len != '0)));
       count_next[l] = queue_count[l] - {1'b0, queue_pop[l]} + {1'b0, queue_push[l]};
       room[l] = line_en[l] & ({1'b0, count_next[l]} + {2'b0, grant[l]} < 3'(QUEUE_DEPTH));
     end
@@ -146,7 +181,7 @@ module txenc_bitx
       grant <= grant_next;
       grant_line <= grant_line_next;
       for (int l = 0; l < LINES; l++) begin
-        queue_count[l] <= line_en[l] ? count_next[l] : 2'd0;
+        queue_count[l] <= line_en[l] ? queue_count[l] - {1'b0, queue_pop[l]} + {1'b0, new_entry[l]} : 2'd0;
       end
     end
   end
@@ -157,9 +192,12 @@ module txenc_bitx
       logic [1:0] after_pop;
       after_pop = queue_count[l] - {1'b0, queue_pop[l]};
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (queue_push[l] && after_pop == 2'(i)) begin
-          queue[l][i] <= transit_data;
-          queue_len[l][i] <= transit_len;
+        if (join_tail[l] && after_pop == 2'(i + 1)) begin
+          queue[l][i] <= ((queue_pop[l] && i < QUEUE_DEPTH - 1) ? queue[l][i + 1] : queue[l][i]) | join_low;
+          queue_len[l][i] <= joined_len;
+        end else if (new_entry[l] && after_pop == 2'(i)) begin
+          queue[l][i] <= join_tail[l] ? join_high : transit_data;
+          queue_len[l][i] <= join_tail[l] ? spill_len : transit_len;
         end else if (queue_pop[l] && i < QUEUE_DEPTH - 1) begin
           queue[l][i] <= queue[l][i + 1];
           queue_len[l][i] <= queue_len[l][i + 1];

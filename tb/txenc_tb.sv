@@ -384,6 +384,7 @@ module txenc_tb;
   int symbol_last[int];
   int beats_taken = 0;
   int first_beats[4];
+  int last_beats[4];
   int stall_limit = 40000;
   int enables_changed = 0;
   bit report_staging = 1'b0;
@@ -490,6 +491,8 @@ module txenc_tb;
     symbol_last[e.symbol] = int'(cycle);
     if (got.first === 1'b1)
       first_beats[got.line]++;
+    if (got.last === 1'b1)
+      last_beats[got.line]++;
     check_standard_points(e, got);
     if (got !== e.beat)
       report_mismatch(e, got);
@@ -3575,6 +3578,128 @@ module txenc_tb;
     run_framer_stop_alone(238, 14, 38, 1, 490, 4070, 2, 1000, "framer stop, block");
   endtask
 
+  // A line's framer, once the line's turn has ended, sends single beats gap cycles
+  // apart, each of which leaves the line dry, and then the rest of the line's next
+  // symbol at one beat a cycle.
+  task automatic feed_after_turn(int l, int turns, int gap, int singles, int feed);
+    while (last_beats[l] < turns)
+      next_cycle();
+    wait_cycles(100);
+    for (int b = 0; b < singles; b++) begin
+      feed_limit[l] = sent[l] + 4;
+      wait_cycles(gap);
+    end
+    feed_limit[l] = feed;
+  endtask
+
+  // Line 0 alone at N = 138, R = 2, I = 5, D = 1 (P0 = 4) and 234 tones of 15 bits:
+  // every pair is coded, a beat takes 29 bits and the last two 27. The framer sends
+  // the 424 bytes that stage symbol 0 (n_in = 430), and after symbol 0 three single
+  // beats 32 cycles apart, each of which reaches the bit extractor as short chunks,
+  // then the rest of symbol 1. Staged, symbol 1 must take one cycle a beat.
+  task automatic run_framer_pause();
+    string what = "framer pause";
+    int feed;
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    stall_limit = 3000;
+    clear_lines();
+
+    config_line(0, 138, 2, 5, 1, 234);
+    load_order(0, 234, 1);
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = i < 234 ? 4'd15 : 4'd0;
+    load_counts(0, 234);
+    apb_write(REG_PEND, 32'h1);
+    apb_flush();
+    if (model.lines[0].p0 != 4 || (model.staged_bytes(0, 1'b1) + 3) / 4 != 106)
+      fail($sformatf("bench: %s: P0 = %0d and symbol 0 needs %0d framer bytes", what, model.lines[0].p0,
+                     model.staged_bytes(0, 1'b1)));
+    feed_limit[0] = 424;
+    set_lines(4'h1, 4'h1);
+    while (sent[0] < 424)
+      next_cycle();
+    wait_cycles(1000);
+    strobe(4'h1);
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'h1, what, "symbol 0");
+
+    feed = model.staged_bytes(0, 1'b0);
+    feed_after_turn(0, last_beats[0], 32, 3, feed);
+    while (sent[0] < feed)
+      next_cycle();
+    wait_cycles(500);
+    strobe(4'h0);
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'h1, what, "symbol 1");
+    check_status(4'h0, 1'b0);
+    clear_lines();
+  endtask
+
+  // Four lines of 8,192 tones at N = 178, R = 2, I = 5, D = 1 (P0 = 4), counts of 15
+  // but 31 tones of 14 bits, none among the first 32 or the last four: a symbol takes 118,749 bits and
+  // leaves 19 bits of its last framer beat in the window, and n_in = 14,850 puts each
+  // later beat into two reads of 2 bytes. Each framer holds to symbol 0 until its
+  // line's turn has ended, then sends single beats 28 cycles apart and the rest of
+  // symbol 1. The next strobe, 21,875 cycles after the first, finds every line staged,
+  // and symbol 1 must take one cycle a beat and gap.
+  task automatic run_framer_pause_lines();
+    string what = "framer pause, four lines";
+    int start;
+    int feed[4];
+    int turns[4];
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    stall_limit = 3000;
+    clear_lines();
+
+    for (int l = 0; l < 4; l++) begin
+      config_line(l, 178, 2, 5, 1, MAX_TONES);
+      load_order(l, MAX_TONES, 1);
+      for (int i = 0; i < MAX_TONES; i++)
+        count_buffer[i] = 4'd15;
+      for (int k = 0; k < 31; k++)
+        count_buffer[64 * k + 2 * l + 32] = 4'd14;
+      load_counts(l, MAX_TONES);
+    end
+    apb_write(REG_PEND, 32'hf);
+    apb_flush();
+    for (int l = 0; l < 4; l++) begin
+      feed_limit[l] = (model.staged_bytes(l, 1'b1) + 3) / 4 * 4;
+      if (model.symbol_bits(l, !model.plane[l]) != 118749 || 8 * (ring_bytes(l, feed_limit[l]) - 4) - 118749 != 19)
+        fail($sformatf("bench: %s: line %0d takes %0d bits with %0d framer bytes", what, l,
+                       model.symbol_bits(l, !model.plane[l]), feed_limit[l]));
+    end
+    set_lines(4'hf, 4'hf);
+    wait_staged(4'hf, 4'hf, 40000);
+    strobe(4'hf);
+    start = strobe_at;
+    for (int l = 0; l < 4; l++) begin
+      feed[l] = model.staged_bytes(l, 1'b0);
+      turns[l] = last_beats[l] + 1;
+    end
+    fork
+      feed_after_turn(0, turns[0], 28, 3, feed[0]);
+      feed_after_turn(1, turns[1], 28, 3, feed[1]);
+      feed_after_turn(2, turns[2], 28, 3, feed[2]);
+      feed_after_turn(3, turns[3], 28, 3, feed[3]);
+    join
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'hf, what, "symbol 0");
+    while (int'(cycle) - start < 21874)
+      next_cycle();
+    if (!staged(4'hf, 4'h0))
+      fail($sformatf("bench: %s: lines not staged for symbol 1 at %0d cycles after the first strobe", what,
+                     int'(cycle) - start));
+    strobe(4'h0);
+    if (strobe_at - start != 21875)
+      fail($sformatf("bench: %s: the second strobe came %0d cycles after the first", what, strobe_at - start));
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'hf, what, "symbol 1");
+    check_status(4'h0, 1'b0);
+    clear_lines();
+  endtask
+
   // K = 4 with R = 16 and 14: every beat completes a codeword, so each beat past
   // the registered ready brings its parity too. The framer offers a beat of a
   // ready line in every cycle and no strobe comes until the rings are long full.
@@ -3629,6 +3754,8 @@ module txenc_tb;
       watchdog_cycles = 400000;
     if (test_name == "interleaver" || test_name == "full_load")
       watchdog_cycles = 700000;
+    if (test_name == "starved_line")
+      watchdog_cycles = 450000;
     if (test_name == "full_load" && $value$plusargs("settings=%s", settings_file)) begin
       read_settings(settings_file);
       watchdog_cycles = 100000 + 250000 * list_depth.size();
@@ -3651,7 +3778,8 @@ module txenc_tb;
                             "half_beat", "odd_points", "trellis_code", "sync_strobe", "core_reset", "apb_reset", "bist",
                             "registers", "ring_full", "framer_stop", "framer_stop_interleaved", "framer_stop_short",
                             "framer_stop_parity", "framer_stop_offset", "framer_stop_codewords", "framer_stop_block",
-                            "ring_margin", "ring_capacity", "ilv_rates", "gap_backpressure", "starved_line"}))
+                            "ring_margin", "ring_capacity", "ilv_rates", "gap_backpressure", "starved_line",
+                            "framer_pause", "framer_pause_lines"}))
       fail($sformatf("unknown test %s", test_name));
     run_go = 1'b1;
     wait (run_done);
@@ -3666,6 +3794,8 @@ module txenc_tb;
       run_framer_stop_offset();
       run_framer_stop_codewords();
       run_framer_stop_block();
+      run_framer_pause();
+      run_framer_pause_lines();
     end
 
     wait_symbol_done();
@@ -3719,6 +3849,8 @@ module txenc_tb;
   `TXENC_RUN("ilv_rates", run_ilv_rates();)
   `TXENC_RUN("gap_backpressure", run_gap_backpressure();)
   `TXENC_RUN("starved_line", run_starved_line();)
+  `TXENC_RUN("framer_pause", run_framer_pause();)
+  `TXENC_RUN("framer_pause_lines", run_framer_pause_lines();)
   `undef TXENC_RUN
 
   // Watchdog
