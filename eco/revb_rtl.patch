@@ -10,7 +10,7 @@ Rev B changes to rtl/, written by make revb-patches from build/txenc/revb_edit
    logic [LINES-1:0]            line_busy;
  
    // BIST signals
-@@ -349,7 +351,9 @@
+@@ -350,7 +352,9 @@
      .plane              (plane),
      .line_busy          (line_busy),
      .pend_clear         (pend_clear),
@@ -20,7 +20,7 @@ Rev B changes to rtl/, written by make revb-patches from build/txenc/revb_edit
      .line_en            (line_en),
      .rs_n               (rs_n),
      .rs_r               (rs_r),
-@@ -500,8 +504,10 @@
+@@ -502,8 +506,10 @@
      .st_sync            (st_sync),
      .line_en            (line_en),
      .bist_active        (bist_active),
@@ -122,7 +122,7 @@ Rev B changes to rtl/, written by make revb-patches from build/txenc/revb_edit
    output logic [LINES-1:0]                             line_busy,
    output logic                                         strobe_overrun_set,
    output logic [LINES-1:0]                             line_skip_set,
-@@ -121,6 +124,13 @@
+@@ -124,6 +127,13 @@
    assign apply = (sync_q | held) & ~skip;
    assign flip = start ? apply : '0;
  
@@ -136,7 +136,7 @@ Rev B changes to rtl/, written by make revb-patches from build/txenc/revb_edit
    // Sync flags held by skipped lines
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -210,9 +220,8 @@
+@@ -213,9 +223,8 @@
    assign {head_term, head_last, head_tvalid, head_cnt, head_order} = slot_word[cur_line][0];
  
    // Stall equation
@@ -148,12 +148,12 @@ Rev B changes to rtl/, written by make revb-patches from build/txenc/revb_edit
    logic table_empty;
    logic stall;
    logic gap_issue;
-@@ -286,16 +295,16 @@
+@@ -289,16 +298,16 @@
        pending <= run;
        cur_line <= lowest_line(run);
        turn_first <= 1'b1;
--      swap_mask <= apply;
--      plane <= plane ^ apply;
+-      swap_mask <= flip;
+-      plane <= plane ^ flip;
 -      line_gap <= line_gap & ~gap_issue;
 +      swap_mask <= swap_allowed;
 +      plane <= plane ^ swap_allowed;

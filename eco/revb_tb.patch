@@ -127,7 +127,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      end
    endfunction
  
-@@ -389,6 +399,8 @@
+@@ -390,6 +400,8 @@
    bit report_staging = 1'b0;
    bit last_taken = 1'b0;
    int boundary_stalls = 0;
@@ -136,7 +136,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
  
    function automatic beat_t port_beat();
      beat_t b;
-@@ -568,8 +580,19 @@
+@@ -571,8 +583,19 @@
        fail($sformatf("pc_valid high in the cycle after pc_last of line %0d was taken (line %0d first %0b)",
                       hold_beat.line, pc_line, pc_first));
  
@@ -156,7 +156,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        take_beat(now);
        last_take_cycle = int'(cycle);
        beats_taken++;
-@@ -878,7 +901,10 @@
+@@ -881,7 +904,10 @@
      end
    endfunction
  
@@ -168,7 +168,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    task automatic load_counts(int l, int tones);
      apb_post(REG_TBL_ADDR, 32'((l << 13) | (1 << 12)));
      for (int i = 0; i < (tones + 7) / 8; i++) begin
-@@ -887,6 +913,8 @@
+@@ -890,6 +916,8 @@
          data[4 * j +: 4] = count_buffer[8 * i + j];
        apb_post(REG_TBL_DATA, data);
      end
@@ -177,7 +177,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    endtask
  
    task automatic load_line(int l, int n, int r, int block, int depth, int tones, int kind);
-@@ -985,6 +1013,8 @@
+@@ -988,6 +1016,8 @@
      expected_status = '0;
      expected_status[3:0] = frame_err;
      for (int l = 0; l < 4; l++)
@@ -186,7 +186,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        expected_status[8 + l] = model.plane[l];
      expected_status[12] = overrun;
      expected_status[19:16] = skip_shadow;
-@@ -1680,6 +1710,8 @@
+@@ -1683,6 +1713,8 @@
        apb_post(REG_TBL_ADDR, 32'((1 << 12)));
        apb_post(REG_TBL_DATA, {count_buffer[7], count_buffer[6], count_buffer[5], count_buffer[4],
                                count_buffer[3], count_buffer[2], count_buffer[1], count_buffer[0]});
@@ -195,7 +195,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
        apb_flush();
      end
  
-@@ -2495,6 +2527,12 @@
+@@ -2498,6 +2530,12 @@
          model.plane[l] = 1'b1;
        strobe(4'hf);
      end
@@ -208,7 +208,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      apb_expect(REG_CTRL, 32'hf, 32'h0, "CTRL after reset");
      apb_expect(REG_TBL_ADDR, 32'h7fff, 32'h0, "TBL_ADDR after reset");
      apb_expect(lcfg(1, LCFG_RS), 32'h1fff, 32'h10fc, "LCFG_RS after reset");
-@@ -3254,6 +3292,318 @@
+@@ -3257,6 +3295,318 @@
      feed_limit[0] = -1;
    endtask
  
@@ -527,7 +527,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    // Every line disabled, fed without limit, STATUS clean, before a run that
    // sets up its own lines
    task automatic clear_lines();
-@@ -3656,6 +4006,18 @@
+@@ -3787,6 +4137,18 @@
      run_go = 1'b1;
      wait (run_done);
  

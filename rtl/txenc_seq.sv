@@ -107,6 +107,9 @@ module txenc_seq
   logic [LINES-1:0]  run;
   logic [LINES-1:0]  skip;
   logic [LINES-1:0]  apply;
+  // flip is kept as a net: the plane and swap-mark updates take it, and Rev B's
+  // metal-only change splits it (specification, Rev B)
+  (* keep *)
   logic [LINES-1:0]  flip;
   logic [LINES-1:0]  todo_next;
   logic              in_turn;
@@ -286,8 +289,8 @@ module txenc_seq
       pending <= run;
       cur_line <= lowest_line(run);
       turn_first <= 1'b1;
-      swap_mask <= apply;
-      plane <= plane ^ apply;
+      swap_mask <= flip;
+      plane <= plane ^ flip;
       line_gap <= line_gap & ~gap_issue;
     end else begin
       pending <= todo_next;
