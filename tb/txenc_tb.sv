@@ -3612,11 +3612,12 @@ module txenc_tb;
     load_counts(0, 234);
     apb_write(REG_PEND, 32'h1);
     apb_flush();
+    feed_limit[0] = 0;
+    set_lines(4'h1, 4'h1);
     if (model.lines[0].p0 != 4 || (model.staged_bytes(0, 1'b1) + 3) / 4 != 106)
       fail($sformatf("bench: %s: P0 = %0d and symbol 0 needs %0d framer bytes", what, model.lines[0].p0,
                      model.staged_bytes(0, 1'b1)));
     feed_limit[0] = 424;
-    set_lines(4'h1, 4'h1);
     while (sent[0] < 424)
       next_cycle();
     wait_cycles(1000);
@@ -3664,13 +3665,15 @@ module txenc_tb;
     end
     apb_write(REG_PEND, 32'hf);
     apb_flush();
+    for (int l = 0; l < 4; l++)
+      feed_limit[l] = 0;
+    set_lines(4'hf, 4'hf);
     for (int l = 0; l < 4; l++) begin
       feed_limit[l] = (model.staged_bytes(l, 1'b1) + 3) / 4 * 4;
       if (model.symbol_bits(l, !model.plane[l]) != 118749 || 8 * (ring_bytes(l, feed_limit[l]) - 4) - 118749 != 19)
         fail($sformatf("bench: %s: line %0d takes %0d bits with %0d framer bytes", what, l,
                        model.symbol_bits(l, !model.plane[l]), feed_limit[l]));
     end
-    set_lines(4'hf, 4'hf);
     wait_staged(4'hf, 4'hf, 40000);
     strobe(4'hf);
     start = strobe_at;
