@@ -208,7 +208,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
      apb_expect(REG_CTRL, 32'hf, 32'h0, "CTRL after reset");
      apb_expect(REG_TBL_ADDR, 32'h7fff, 32'h0, "TBL_ADDR after reset");
      apb_expect(lcfg(1, LCFG_RS), 32'h1fff, 32'h10fc, "LCFG_RS after reset");
-@@ -3257,6 +3295,318 @@
+@@ -3288,6 +3326,318 @@
      feed_limit[0] = -1;
    endtask
  
@@ -527,7 +527,7 @@ Rev B changes to tb/, written by make revb-patches from build/txenc/revb_edit
    // Every line disabled, fed without limit, STATUS clean, before a run that
    // sets up its own lines
    task automatic clear_lines();
-@@ -3787,6 +4137,18 @@
+@@ -3818,6 +4168,18 @@
      run_go = 1'b1;
      wait (run_done);
  

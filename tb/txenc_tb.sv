@@ -2879,6 +2879,37 @@ module txenc_tb;
   endtask
 
   // Line 0's ring full: only line 0 is held back
+  // Four lines with the same settings, each framer offering a beat of its line
+  // whenever it is ready and no strobe: each line's ring, packer and bit
+  // extractor fill alike, so the lines must take the same framer bytes before
+  // their ready stays low, within the one beat that the registered ready may
+  // take after the ring's limit.
+  task automatic run_ring_fill_lines();
+    int least;
+    int most;
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    clear_lines();
+    for (int l = 0; l < 4; l++)
+      load_line(l, 252, 16, 1, 1, 256, COUNTS_MIXED);
+    apb_flush();
+    set_lines(4'hf, 4'hf);
+    wait_rings_full(4'hf, 40000);
+    wait_cycles(200);
+    $display("ring fill: framer bytes taken by lines 0 to 3 with their rings full: %0d %0d %0d %0d", sent[0], sent[1],
+             sent[2], sent[3]);
+    least = sent[0];
+    most = sent[0];
+    for (int l = 1; l < 4; l++) begin
+      least = sent[l] < least ? sent[l] : least;
+      most = sent[l] > most ? sent[l] : most;
+    end
+    if (most - least > 4)
+      fail($sformatf("ring fill: the lines took from %0d to %0d framer bytes before their ready stayed low", least,
+                     most));
+    clear_lines();
+  endtask
+
   task automatic run_ring_full();
     int start;
     int taken[4];
@@ -3782,7 +3813,7 @@ module txenc_tb;
                             "registers", "ring_full", "framer_stop", "framer_stop_interleaved", "framer_stop_short",
                             "framer_stop_parity", "framer_stop_offset", "framer_stop_codewords", "framer_stop_block",
                             "ring_margin", "ring_capacity", "ilv_rates", "gap_backpressure", "starved_line",
-                            "framer_pause", "framer_pause_lines"}))
+                            "framer_pause", "framer_pause_lines", "ring_fill_lines"}))
       fail($sformatf("unknown test %s", test_name));
     run_go = 1'b1;
     wait (run_done);
@@ -3839,7 +3870,8 @@ module txenc_tb;
   `TXENC_RUN("apb_reset", run_apb_reset();)
   `TXENC_RUN("bist", run_bist();)
   `TXENC_RUN("registers", run_registers();)
-  `TXENC_RUN("ring_full", run_ring_full(); run_ring_capacity(); run_ring_margin();)
+  `TXENC_RUN("ring_full", run_ring_fill_lines(); run_ring_full(); run_ring_capacity(); run_ring_margin();)
+  `TXENC_RUN("ring_fill_lines", run_ring_fill_lines();)
   `TXENC_RUN("framer_stop", run_framer_stop();)
   `TXENC_RUN("framer_stop_interleaved", run_framer_stop_interleaved();)
   `TXENC_RUN("framer_stop_short", run_framer_stop_short();)
