@@ -716,3 +716,39 @@ mended in ``rtl/`` at commits 9b1a154, 1537c7d and 5ed7206, which release
        framer_stop_block). Each stalled the output on release 1.3's RTL
        and passes on the mended RTL at 2 and at 4 tones a cycle
        (runs/stopped_framer.rst).
+
+Defect in the RTL of release 1.4
+================================
+
+The defect below lies in the RTL of both revisions of release 1.4. It is
+mended in ``rtl/`` at commit 8eae56c, which release 1.5 places and routes.
+The layouts of release 1.4 keep it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 40
+     - A staged turn lost a cycle when its line's framer had paused for
+       15 cycles or more between beats before the line was staged. Each
+       pause left the line dry, each of its reads reached the bit extractor
+       as a short chunk, and each short chunk took one of the line's three
+       queue entries, while the window appends one entry a refill. With line
+       0 at N = 138, R = 2, I = 5, D = 1 and 234 tones of 15 bits, three
+       single beats 32 cycles apart after symbol 0 made symbol 1 take 118
+       cycles for 117 beats; four lines of 8,192 tones with such beats after
+       each turn took 16,388 cycles in Rev A and 16,385 in Rev B.
+     - medium
+     - A chunk that reaches a queue whose last entry is short fills that
+       entry up to 64 bits in ``txenc_bitx``, and only its remaining bytes
+       take a new entry, so every entry but the last holds a whole chunk.
+       The specification states it in its section Bit extraction and
+       trellis coding.
+     - test=starved_line's cases framer_pause and framer_pause_lines
+       (also ``+test=`` alone). Both failed on release 1.4's RTL and pass
+       on the mended RTL on both revisions (runs/framer_pause.rst).

@@ -317,8 +317,9 @@ bytes at 0. The bytes stay in order, because the short chunk follows every
 queued chunk. When it is taken, its bytes return to the line's credit, and
 the bit extractor appends only the bits that it holds. When the framer sends
 again, the rest of the head word is read as usual and the line's later bytes
-start a new chunk. A line that is fed slowly but steadily is never dry, so
-its stream stays in whole chunks and its turns get 64 bits a refill.
+start a new chunk. The bit extractor joins the chunks that follow a short
+chunk to it (see Bit extraction and trellis coding), so the pauses of a
+framer cost a line's turns no refill.
 
 The bytes of one beat that fall in one word of one bank are written together,
 as one write with the bit mask. A beat therefore makes one to four bank
@@ -650,15 +651,20 @@ Bit extraction and trellis coding
 The bit stream of a line is its interleaver output in byte order, each byte
 least significant bit first. Each line has a 128-bit window, in which bit 0 is
 the next bit of the stream, and a count of the valid bits. A chunk of up to
-64 bits is appended whenever at most 64 bits remain. A chunk is shorter than
-64 bits only when it comes from a dry line (see Banks, writes and reads). Bits
-left over at the end of a turn stay for the line's next symbol.
+64 bits, the head of the line's queue, is appended whenever at most 64 bits
+remain. A chunk is shorter than 64 bits only when it comes from a dry line
+(see Banks, writes and reads). Bits left over at the end of a turn stay for
+the line's next symbol.
 
 Chunks cross from the interleaver's packers on the north street to the bit
 extractor in the east column in two register stages. A registered ready
 grants one line a cycle, among the lines that offer a chunk and have queue
 room, the line in turn first, and the granted chunk passes
-a transit register into that line's queue of three chunks. The line in turn
+a transit register into that line's queue of three chunks. A chunk that
+reaches a queue whose last entry is short fills that entry up to 64 bits,
+and only its remaining bytes take a new entry, so every entry but the last
+holds a whole chunk, and a refill of a line in its turn brings 64 bits
+whenever the queue holds two entries or more. The line in turn
 refills its window from its queue in the cycle in which it takes bits. The
 other lines refill in cycles in which the sequencer's issue register is empty,
 which is the case between turns and between symbols. The trellis state of a
@@ -1987,8 +1993,10 @@ other.
 
 Change 2 is built per line from spare gates and the spare flop. flip is
 the line's plane flip at a symbol start, the D input of
-``u_seq.pend_clear[l]``. Repeaters that repair put on flip carry it to the
-plane and swap-mark logic. The change cuts flip's tree where those branches
+``u_seq.pend_clear[l]``. The RTL writes the plane and swap-mark updates
+through flip and keeps it as a net (``(* keep *)``), so that synthesis does
+not fold it into the logic that reads it. Repeaters that repair put on flip
+carry it to the plane and swap-mark logic. The change cuts flip's tree where those branches
 leave it and drives them with the allowed swap instead, so the long wire
 stays Rev A's own. The gates fall in two groups: the swap gates near that
 cut, and the flag gates and the flop near the kept STATUS cells (the register
