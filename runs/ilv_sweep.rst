@@ -225,6 +225,25 @@ from 266 to 5,898 cycles and at I = 1 from 5,895. The margins lost on
 that catches up with its writes at full load now waits 15 cycles and needs
 an open head word before it reads part of a word. That was not traced.
 
+On release 1.5's RTL, whose bit extractor joins short chunks (design
+review, finding 40), ``make ilv-sweep ILV_SWEEP_THREADS=3`` ran on commit
+2e887ae's RTL and testbench in the working copy, beside a sign-off run, a
+release run and two extra-rule DRC runs:
+
+.. code-block:: text
+
+   ilv-sweep: 3143 settings in 53.5 min at 3 runs at once: 31 miss, 3112 pass
+
+The same 31 settings at I = 2 missed, and every other setting was staged at
+every strobe with 16,387-cycle symbols, a strobe latency of 8 and all 49,152
+beats matching the model. The five smallest margins above are unchanged
+(266, 796, 1,946, 1,890 and 2,146 cycles), and three settings moved by 1 to
+61 cycles: D = 15, I = 13 from 3,724 to 3,663, D = 17, I = 11 from 3,231 to
+3,230 and D = 35, I = 13 from 3,628 to 3,618. A line at full load is fed
+so often that we did not expect the join to act; the three moves were not
+traced. The summary is kept as
+``runs/ilv_sweep_release_1_5.csv``.
+
 The first run, recorded with commit b79855b on the RTL of that time (release
 1.0's, before the chunk-grant fix) with the margin of 64 bytes, swept
 3,239 settings: 31 missed (I = 2, short by up to 8,004 and 11,664 framer
