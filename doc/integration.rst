@@ -34,37 +34,39 @@ Revisions and status
      - ``signoff/txenc.toml``
      - ``make views-reva``
    * - Rev B
-     - Rev A's routed database with 26 spare cells wired into the function,
+     - Rev A's routed database with 29 spare cells wired into the function,
        rerouted on the changed nets only
      - ``make revb-layout``
      - ``signoff/txenc_revb.toml``
      - ``make views-revb``
 
-Both revisions of release 1.4 are signed off (runs/release_1_4.rst).
+Both revisions of release 1.5 are signed off (runs/release_1_5.rst).
 ``make signoff`` builds both from a clean checkout, runs the sign-off
 command on each with the same locked limits, and then runs the project's own
 checks on each. Rev B's configuration adds its own targets (a symbol of at
 most 16,384 cycles, and no cell added, removed, resized or moved) and a
-frozen table that holds it to Rev A's final layout. In a fresh clone both
-gave SIGNOFF PASS (runs/release_1_4.rst), Rev A with 28 checks passed and
-Rev B with 29, the frozen table included, and every own check of each
-passed.
+frozen table that holds it to Rev A's final layout. In a fresh clone ``make signoff``
+gave SIGNOFF PASS for both (runs/release_1_5.rst), Rev A with 29 checks
+passed and Rev B with 30, the frozen table included, and every own check of
+each passed.
 
-Release 1.4 is a full-mask revision of both revisions. It mends a stopped
-framer whose last bytes lay inside a 64-bit chunk, which stalled every line
-(design review, finding 39). Release 1.3 had mended eight defects of the RTL
-of releases 1.0 to 1.2 (findings 31 to 38): the QAM points of odd bit counts
-and the trellis code, which now follow G.993.2, a stopped framer whose data
-ended on a chunk boundary, the ring's write limit at K = 4, a CTRL write
-during BIST, the pairing of APB read answers after an APB reset, and the
-table macros' controls at a core reset. Rev A is placed and routed afresh
-from the mended RTL, and its Rev B is the metal-only change of that layout.
-Parts built from an earlier release keep the defects mended since, and
-parts built from release 1.0 also need the software workaround of the
-interface description (Erratum of release 1.0). The open items are listed
-in ``signoff/pending`` and at the end of these notes.
+Release 1.5 is a full-mask revision of both revisions. It mends a staged
+turn that lost a cycle when its line's framer had paused between beats
+(design review, finding 40). Release 1.4 had mended a stopped framer whose
+last bytes lay inside a 64-bit chunk, which stalled every line (finding 39),
+and release 1.3 eight defects of the RTL of releases 1.0 to 1.2 (findings 31
+to 38): the QAM points of odd bit counts and the trellis code, which now
+follow G.993.2, a stopped framer whose data ended on a chunk boundary, the
+ring's write limit at K = 4, a CTRL write during BIST, the pairing of APB
+read answers after an APB reset, and the table macros' controls at a core
+reset. Rev A is placed and routed afresh from the mended RTL, and its Rev B
+is the metal-only change of that layout. Parts built from an earlier
+release keep the defects mended since, and parts built from release 1.0
+also need the software workaround of the interface description (Erratum of
+release 1.0). The open items are listed in ``signoff/pending`` and at the
+end of these notes.
 
-.. list-table:: Final layouts of release 1.4, runs/release_1_4.rst
+.. list-table:: Final layouts of release 1.5, runs/release_1_5.rst
    :header-rows: 1
    :widths: 34 16 25 25
 
@@ -74,38 +76,38 @@ in ``signoff/pending`` and at the end of these notes.
      - Rev B
    * - Setup WNS, slow corner, worst mode
      - at least 0
-     - +0.247 ns, func
-     - +0.245 ns, func
+     - +0.322 ns, func
+     - +0.322 ns, func
    * - Hold WNS, fast corner, worst mode
      - at least 0
-     - +0.130 ns, func
-     - +0.130 ns, func
+     - +0.138 ns, func
+     - +0.138 ns, func
    * - core_clk insertion delay, sign-off's clocks check, mean over the
        register clock pins
      - 3.0 ns
-     - 2.000 ns
-     - 2.000 ns
+     - 1.914 ns
+     - 1.914 ns
    * - core_clk skew, sign-off's clocks check
      - 0.6 ns
-     - 0.330 ns
-     - 0.330 ns
+     - 0.282 ns
+     - 0.282 ns
    * - core_clk latest arrival and skew over register and SRAM clock pins,
        ``make check-clock``
      - 3.0 and 0.6 ns
-     - 2.260 and 0.356 ns
-     - 2.261 and 0.356 ns
+     - 2.151 and 0.385 ns
+     - 2.151 and 0.385 ns
    * - Static IR drop, VDD and VSS
      - 3% of the supply on each rail
-     - 0.147% and 0.126%
-     - 0.147% and 0.126%
+     - 0.166% and 0.167%
+     - 0.166% and 0.167%
    * - Power of the final netlist on the bench's workload
      - none
-     - 72.3 mW
-     - 72.3 mW
+     - 70.8 mW
+     - 70.8 mW
    * - Spare cells, share of the cell area and farthest cell from a spare of
        some kind, ``make check-spares``
      - about 2%, 100 um
-     - 1.86%, 92.1 um (NAND2 and XOR2)
+     - 1.84%, 92.1 um (INV0 and NAND2)
      - Rev A's cells, each in its place
    * - Placement and layers below Metal1 against Rev A,
        ``make check-base-layers``
@@ -256,11 +258,12 @@ Read-back
      - Every spare cell matches its kind, and the chains traced through the
        netlist match the lengths and ends that the stitching logged
 
-``make views`` ran on both final layouts of release 1.4 after their sign-off
-runs (runs/release_1_4.rst). The read-back of each revision's views gave, in
-the func mode, +0.673 ns setup at the slow corner and +0.135 ns hold at the
-fast one, and in the shift mode +16.035 ns (Rev B +16.034 ns) and +0.135 ns, with no arc out of
-order across the corners; the figures rest on the layout tool's nominal
+``make views`` ran on both final layouts of release 1.5 under ``make
+signoff`` (runs/release_1_5.rst). The read-back of each revision's views
+gave, in the func mode, +0.813 ns setup at the slow corner and +0.127 ns hold
+at the fast one, and in the shift mode +15.682 ns (Rev B +15.680 ns) and
++0.127 ns, with no arc out of order across the corners; the figures rest on
+the layout tool's nominal
 extraction, not on sign-off's. Three of the checks were seen
 to fail on the first build of the views (runs/views_first.rst): the spare
 map on a DEF whose spare holds the wrong cell
@@ -290,7 +293,7 @@ Rev B's views differ from Rev A's only where the metal change reaches:
        (``make check-base-layers``). Metal1 and above differ on the changed
        nets only.
    * - ``txenc.v``
-     - The same instances. The 26 spare cells of the change are connected
+     - The same instances. The 29 spare cells of the change are connected
        into the function (see Rev B), the output nets of the four flag flops
        are named ``u_regs.sync_early[l]``, and the four
        ``u_regs.gen_hook[l].u_hook.u_tie`` cells drive nothing.
@@ -403,7 +406,7 @@ the tree builder below its ten taps (see the specification, section Clock
 tree). Rev B keeps the tree as it is, since the spare flops that it takes
 were on clock leaves already.
 
-The figures below are those of release 1.4's Rev A (runs/release_1_4.rst).
+The figures below are those of release 1.5's Rev A (runs/release_1_5.rst).
 The two checks count different things. Sign-off takes the mean arrival and
 the skew over the register clock pins. ``make check-clock`` takes the latest
 arrival over the register and SRAM clock pins, with the 5% late derate, on
@@ -419,21 +422,21 @@ arrival in the script is 1.05 times sign-off's, so the two agree.
      - Skew
      - Run
    * - Sign-off's clocks check, register clock pins
-     - 2.000 ns, mean
-     - 0.330 ns
-     - runs/release_1_4.rst
+     - 1.914 ns, mean
+     - 0.282 ns
+     - runs/release_1_5.rst
    * - ``make check-clock``, register and SRAM clock pins
-     - 2.260 ns, latest
-     - 0.356 ns
-     - runs/release_1_4.rst
+     - 2.151 ns, latest
+     - 0.385 ns
+     - runs/release_1_5.rst
 
-The SRAM clock pins arrive earliest (1.904 ns at line 1's order table),
+The SRAM clock pins arrive earliest (1.766 ns at interleaver bank 1),
 which is why the script's skew is the larger; over the registers alone it
-gives 0.347 ns. Rev B's figures are within 1 ps of these, since its tree is Rev A's. The chip
+gives 0.296 ns. Rev B's figures are within 1 ps of these, since its tree is Rev A's. The chip
 should take the block's latency from its timing models rather than from
 these figures or the plan's estimate of 2.4 ns. The slow model of Rev A
-gives a core_clk clock tree path of 2.091 ns at most and 1.707 ns at least
-(1.385 and 1.106 ns typical, 0.986 and 0.746 ns fast), and Rev B's within
+gives a core_clk clock tree path of 1.991 ns at most and 1.585 ns at least
+(1.339 and 1.038 ns typical, 0.960 and 0.711 ns fast), and Rev B's within
 1 ps of it.
 
 
@@ -751,7 +754,7 @@ by name.
 
    * - Figure
      - Strip floorplan, routed (runs/spares_regions.rst, run 7)
-     - Final layout of release 1.4 (runs/release_1_4.rst)
+     - Final layout of release 1.5 (runs/release_1_5.rst)
      - Target
    * - Clusters
      - 229
@@ -759,11 +762,11 @@ by name.
      -
    * - Spare area, share of the cell area
      - 27,423 um2 of 1,378,677 um2, 1.99%
-     - 27,423 um2 of 1,476,793 um2, 1.86%
+     - 27,423 um2 of 1,491,431 um2, 1.84%
      - about 2%
    * - Farthest cell from a spare of some kind
      - 92.5 um (NAND2)
-     - 92.1 um (NAND2 and XOR2)
+     - 92.1 um (INV0 and NAND2)
      - 100 um
 
 The strip floorplan replaced a lattice over every free row of the core, which
@@ -826,7 +829,7 @@ whose pins changed, and lets the router rewire only those nets. No cell is
 added, removed, resized or moved, and Rev A's fill stays. Each change may
 take at most 30 spare gates.
 
-On release 1.4's final layout the change took these cells
+On release 1.5's final layout the change took these cells
 (runs/release_1_4.rst and
 ``build/txenc/flow_revb/reports/ihp-sg13g2/txenc/revb/revb_gates.csv``):
 
@@ -844,22 +847,20 @@ On release 1.4's final layout the change took these cells
      - The allowed swap (flip & PEND_DONE) in place of flip on the branches
        that reach the plane and swap-mark logic, and the SYNC_EARLY flag with
        its set and clear
-     - Near mapping (lines 0 and 1): nand2, inv and xor2 (set) beside the
-       cut of flip's tree, aoi21, inv and the flop for the flag. Far mapping
-       (lines 2 and 3): nand2, inv and inv (~flip) beside the cut, nor2
-       (set), aoi21, inv and the flop for the flag. Swap and flag clusters:
-       line 0 ``spare_2660_878`` and ``spare_2285_878``, line 1
-       ``spare_2285_878`` and ``spare_2160_878``, line 2 ``spare_2910_878``
-       and ``spare_2410_878``, line 3 ``spare_2535_878`` and
-       ``spare_2285_747``.
+     - Far mapping on every line: nand2, inv and inv (~flip) beside the cut
+       of flip's tree, nor2 (set), aoi21, inv and the flop for the flag.
+       Swap and flag clusters: line 0 ``spare_2410_878`` and
+       ``spare_2285_878``, line 1 ``spare_2410_747`` and ``spare_2285_747``,
+       line 2 ``spare_2535_878`` and ``spare_2160_878``, line 3
+       ``spare_2535_747`` and ``spare_2160_747``.
 
 The PEND_DONE registers and the kept STATUS cells lie in S1 at the second
 channel (specification, Keep-outs and regions), beside the sequencer, so no
 net of the change needs a repeater. Change 1 takes one gate and Change 2
-takes 22 gates and four flops, 26 spare cells. The flag flops keep their
+takes 24 gates and four flops, 28 spare cells. The flag flops keep their
 clock and scan connections, their resets moved to leaves of the register
 file's reset tree, and their output nets carry the RTL register's name,
-``u_regs.sync_early[l]``. The change script rerouted 57 nets, sign-off's
+``u_regs.sync_early[l]``. The change script rerouted 56 nets, sign-off's
 frozen table found no cell added, removed, resized or moved, and the router
 left no violation and no antenna violation. The equivalence checker proved
 Rev B's final netlist equal to the patched RTL (``make lec-revb``), and on an
@@ -876,7 +877,7 @@ checks hold it there, and both run under ``make signoff``:
   (every component's master, place, orientation and placement status, and
   the die area) and their GDS on every layer that is not Metal1 to TopMetal2
   or a via from Via1 up. That leaves ten layers, among them Activ, GatPoly
-  and Cont. On the final layouts of release 1.4 it compared 666,867
+  and Cont. On the final layouts of release 1.5 it compared 665,575
   components with no placement that differs, and the ten layers were
   identical. It was seen to fail on a cell moved by one site and a cell
   added, on small layouts and at full size.
@@ -893,15 +894,10 @@ Open items
 ==========
 
 * The kit's extra DRC rules, which whole sign-off runs leave out at this
-  size, were not run on the layouts of releases 1.2 to 1.4, whose runs
-  take about five hours each. They passed on release 1.0's layouts and on release 1.1's
-  Rev A (runs/release_1_1.rst). On release 1.1's Rev B the run was stopped
-  after 3 h 40 min to make room for release 1.2's release runs, with four of
-  its six parts (the latch-up rules LU.a, LU.d and LU.d1, and the metal
-  rules) finished without a marker and the two longest not finished
-  (runs/release_1_2.rst).
-* Global routing of release 1.4's Rev A overflows by 503 tracks, most of
-  them in S2's west half and the west column. Detailed routing
+  size: the README, section Release 1.5, states what ran on release 1.5's
+  layouts.
+* Global routing of release 1.5's Rev A overflows by 1,155 tracks, most of
+  them in the west column between y = 1,250 and 1,500 um. Detailed routing
   clears it. The runs against the overflow are in runs/grt_west_column.rst,
   runs/grt_hot_spots.rst, runs/grt_via_stacks.rst and
   runs/mended_layout.rst, and it stays listed in ``signoff/pending``.

@@ -166,9 +166,20 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `release_1_4`_ rel B     cba1e47      sign-off (release)   +0.245    0.00       +0.130    503       7.377       0    69,748 (63,568)
 `release_1_4`_ extra A   5db8b28      extra DRC rules      --        --         --        --        7.377       0    70,603 (65,080)
 `release_1_4`_ extra B   5db8b28      extra DRC, stopped   --        --         --        --        7.377       --   69,748 (63,568)
+`framer_pause`_          8eae56c      bench and checks     --        --         --        --        --          --   --
+`release_1_5`_ 1         8eae56c      Rev B (failed)       +0.726    0.00       +0.129    236       not kept    0    72,663 (66,047)
+`release_1_5`_ 2         b990f9e      GDS                  +0.813    0.00       +0.127    1,155     7.391       0    72,668 (66,649)
+`release_1_5`_ A         2e887ae      make signoff         +0.322    0.00       +0.138    1,155     7.391       0    72,668 (66,649)
+`release_1_5`_ B         2e887ae      make signoff         +0.322    0.00       +0.138    1,155     7.391       0    72,520 (65,919)
+`release_1_5`_ rel A     2e887ae      sign-off (release)   +0.322    0.00       +0.138    1,155     7.391       0    72,668 (66,649)
+`release_1_5`_ rel B     2e887ae      sign-off (release)   +0.322    0.00       +0.138    1,155     7.391       0    72,520 (65,919)
+`release_1_5`_ extra A   2e887ae      extra DRC, stopped   --        --         --        --        7.391       --   72,668 (66,649)
+`release_1_5`_ extra B   2e887ae      extra DRC, stopped   --        --         --        --        7.391       --   72,520 (65,919)
 `ilv_sweep`_ 3           1537c7d      sweep, I = 2 misses  --        --         --        --        --          --   --
 `ilv_sweep`_ 4           cba1e47      sweep, I = 2 misses  --        --         --        --        --          --   --
 `mutants`_ 5             cba1e47      mutant probes        --        --         --        --        --          --   --
+`ilv_sweep`_ 5           2e887ae      sweep, I = 2 misses  --        --         --        --        --          --   --
+`mutants`_ 6             028ab94      mutant check         --        --         --        --        --          --   --
 `ci_time`_                ac7a427      CI                   --        --         --        --        --          --   --
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
@@ -220,3 +231,5 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _release_1_3: release_1_3.rst
 .. _stopped_framer: stopped_framer.rst
 .. _release_1_4: release_1_4.rst
+.. _framer_pause: framer_pause.rst
+.. _release_1_5: release_1_5.rst

@@ -6,7 +6,7 @@ control logic, and needs 85% and 70% caught. Each survivor is answered with a
 better test in the bench or proved equal to the RTL (``make mutant-equiv``)
 by the equivalence checker, or by an open formal proof where the checker
 gives no answer or cannot state the claim. On the current RTL every survivor
-is proved equal but mutant 11 (section Release 1.4).
+is proved equal but mutant 11 (sections Release 1.4 and Release 1.5).
 
 ==========  ========================================  ======================================
 Run         Score (all / control)                     Survivors
@@ -536,6 +536,41 @@ symbols. Mutant 11 is therefore neither caught by the bench nor proved
 equal on release 1.4's RTL, and stays open: it needs a case that fills
 line 0's packer to its credit after a short chunk, with P0 not a multiple of
 8, or a proof on a unit that keeps the write side.
+
+Release 1.5
+-----------
+
+The mend of finding 40 changed the bit extractor's queue (commit 8eae56c),
+and commit b990f9e the sequencer's plane and swap-mark updates. Sign-off's
+mutant check (``signoff run signoff/txenc.toml --only mutants``) on that RTL
+in the working copy, with commit bc3c9e6's bench, left four survivors of
+the 30: 2, 11 and 28 as before, and a new one:
+
+.. code-block:: text
+
+   survivor 31 (all): rtl/txenc_bitx.sv:156: u_bitx.count_next[4] stuck at 1 (Yosys's $add, pin Y, bit 0 of 2)
+
+That is bit 0 of line 2's ``count_next``, which since the mend serves only
+the grant's room: the queue's own level counts the entries that a push
+really adds. Stuck at 1, it turns a level of 2 into 3, so line 2's queue
+takes at most two chunks. At two tones a cycle a turn takes a chunk every
+two cycles or more, so no turn stalled, but line 2's packer then holds a
+chunk more, its credit is 8 bytes less, and its reads of the ring lag.
+
+Commit 028ab94 adds run_ring_fill_lines to test=ring_full: four lines with
+the same settings and no strobe, each framer offering its line a beat while
+it is ready, until every ring is full. The framer bytes that the lines took
+must agree within one beat (4 bytes), the slack of the registered ready.
+On the RTL the lines took 15,328, 15,328, 15,332 and 15,332 bytes on both
+revisions; with the mutant applied by hand to a copy, line 2 took 15,320 and
+the run failed. The check run again on commit 028ab94 left 2, 11 and 28, 27
+of 30 and 20 of 20. The proofs of mutants 2 and 28, and the failed one of
+11, are on the interleaver unit, whose files these commits did not change.
+``make mutant-equiv THREADS=4`` ran again in the working copy on commit
+2e887ae's RTL: mutant 2 passed by its open proofs (the checker exit 2 after
+1,209 s, then the three harnesses in 23, 38 and 3 s), mutant 10 (survivor
+11) failed again (equivalence 1,341 s, not proved equal), and mutant 28 was
+proved equal (99 s), so the target still fails.
 
 Probes on release 1.4's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
