@@ -8,7 +8,8 @@
 // the cycles when no word waits in the issue register. Chunks reach the windows through a registered
 // grant, a transit register and a small queue per line. The interleaver passes a short chunk only when it
 // had no more bytes of the line; the queue joins the bytes that follow such a chunk to it, so every entry
-// but the last holds a whole 64-bit chunk.
+// but the last holds a whole 64-bit chunk. At four tones a cycle the queue also takes a chunk behind a
+// short last entry when it holds three entries, so that the short entry is joined before a turn reaches it.
 module txenc_bitx
   import txenc_pkg::*;
 #(
@@ -83,7 +84,13 @@ module txenc_bitx
   // for the line in turn and the first chunks of the other lines at hand.
   // A chunk that reaches a queue whose last entry is short fills that entry up
   // to 64 bits, and only its remaining bytes take a new entry.
-  localparam int QUEUE_DEPTH = 3;
+  // At four tones a cycle a turn takes up to 58 bits a cycle, so a short last
+  // entry must be joined before the window reaches it: there the grant's room
+  // counts the whole chunks that the queue will hold, three at most, and a
+  // fourth entry takes the short bytes that follow them.
+  localparam bit  WIDE = TONES_PER_CYCLE > 2;
+  localparam int QUEUE_DEPTH = WIDE ? 4 : 3;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
   logic [LINES-1:0]                          grant;
   logic [LINE_W-1:0]                         grant_line;
@@ -91,12 +98,13 @@ module txenc_bitx
   logic [LINE_W-1:0]                         transit_line;
   logic [CHUNK_W-1:0]                        transit_data;
   logic [LEN_W-1:0]                          transit_len;
-  logic [LINES-1:0][1:0]                     queue_count;
+  logic [LINES-1:0][COUNT_W-1:0]             queue_count;
   logic [LINES-1:0][QUEUE_DEPTH-1:0][CHUNK_W-1:0] queue;
   logic [LINES-1:0][QUEUE_DEPTH-1:0][LEN_W-1:0]   queue_len;
   logic [LINES-1:0]                          queue_push;
   logic [LINES-1:0]                          queue_pop;
-  logic [LINES-1:0][1:0]                     count_next;
+  logic [LINES-1:0][COUNT_W-1:0]             count_next;
+  logic [LINES-1:0][COUNT_W-1:0]             whole_next;
   logic [LINES-1:0]                          join_tail;
   logic [LINES-1:0]                          new_entry;
   logic [LEN_W-1:0]                          tail_len;
@@ -132,12 +140,12 @@ module txenc_bitx
   // entry (join_high). Bytes above a chunk's count are 0, so both stay 0 above
   // their counts. A last entry that the window takes in this cycle is not joined.
   always_comb begin
-    case (queue_count[transit_line])
-      2'd1: tail_len = queue_len[transit_line][0];
-      2'd2: tail_len = queue_len[transit_line][1];
-      2'd3: tail_len = queue_len[transit_line][2];
-      default: tail_len = '0;
-    endcase
+    tail_len = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_count[transit_line] == COUNT_W'(i + 1)) begin
+        tail_len = queue_len[transit_line][i];
+      end
+    end
   end
 
   assign join_sum = {1'b0, tail_len} + ((transit_len == '0) ? (LEN_W + 1)'(CHUNK_W / 8) : {1'b0, transit_len});
@@ -151,10 +159,41 @@ module txenc_bitx
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
       queue_push[l] = transit_valid & (transit_line == LINE_W'(l)) & line_en[l];
-      join_tail[l] = queue_push[l] & (tail_len != '0) & ~(queue_pop[l] & (queue_count[l] == 2'd1));
+      join_tail[l] = queue_push[l] & (tail_len != '0) & ~(queue_pop[l] & (queue_count[l] == COUNT_W'(1)));
       new_entry[l] = queue_push[l] & (~join_tail[l] | (join_sum[LEN_W] & (spill_len != '0)));
-      count_next[l] = queue_count[l] - {1'b0, queue_pop[l]} + {1'b0, queue_push[l]};
-      room[l] = line_en[l] & ({1'b0, count_next[l]} + {2'b0, grant[l]} < 3'(QUEUE_DEPTH));
+      count_next[l] = queue_count[l] - COUNT_W'(queue_pop[l]) + COUNT_W'(queue_push[l]);
+      if (WIDE) begin
+        room[l] = line_en[l] & ({1'b0, whole_next[l]} + (COUNT_W + 1)'(grant[l]) < (COUNT_W + 1)'(3));
+      end else begin
+        room[l] = line_en[l] & ({1'b0, count_next[l]} + (COUNT_W + 1)'(grant[l]) < (COUNT_W + 1)'(QUEUE_DEPTH));
+      end
+    end
+  end
+
+  // Whole chunks in each line's queue after this cycle: its entries less a
+  // short last one
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      logic [COUNT_W-1:0] entries;
+      logic [LEN_W-1:0]   last_len;
+      logic               short_last;
+      entries = queue_count[l] - COUNT_W'(queue_pop[l]) + COUNT_W'(new_entry[l]);
+      last_len = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_count[l] == COUNT_W'(i + 1)) begin
+          last_len = queue_len[l][i];
+        end
+      end
+      if (entries == '0) begin
+        short_last = 1'b0;
+      end else if (!queue_push[l]) begin
+        short_last = last_len != '0;
+      end else if (!join_tail[l]) begin
+        short_last = transit_len != '0;
+      end else begin
+        short_last = new_entry[l] | (joined_len != '0);
+      end
+      whole_next[l] = entries - COUNT_W'(short_last);
     end
   end
 
@@ -181,7 +220,7 @@ module txenc_bitx
       grant <= grant_next;
       grant_line <= grant_line_next;
       for (int l = 0; l < LINES; l++) begin
-        queue_count[l] <= line_en[l] ? queue_count[l] - {1'b0, queue_pop[l]} + {1'b0, new_entry[l]} : 2'd0;
+        queue_count[l] <= line_en[l] ? queue_count[l] - COUNT_W'(queue_pop[l]) + COUNT_W'(new_entry[l]) : '0;
       end
     end
   end
@@ -189,13 +228,13 @@ module txenc_bitx
   // Queues, head first
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
-      logic [1:0] after_pop;
-      after_pop = queue_count[l] - {1'b0, queue_pop[l]};
+      logic [COUNT_W-1:0] after_pop;
+      after_pop = queue_count[l] - COUNT_W'(queue_pop[l]);
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (join_tail[l] && after_pop == 2'(i + 1)) begin
+        if (join_tail[l] && after_pop == COUNT_W'(i + 1)) begin
           queue[l][i] <= ((queue_pop[l] && i < QUEUE_DEPTH - 1) ? queue[l][i + 1] : queue[l][i]) | join_low;
           queue_len[l][i] <= joined_len;
-        end else if (new_entry[l] && after_pop == 2'(i)) begin
+        end else if (new_entry[l] && after_pop == COUNT_W'(i)) begin
           queue[l][i] <= join_tail[l] ? join_high : transit_data;
           queue_len[l][i] <= join_tail[l] ? spill_len : transit_len;
         end else if (queue_pop[l] && i < QUEUE_DEPTH - 1) begin
@@ -204,6 +243,11 @@ module txenc_bitx
         end
       end
     end
+  end
+
+  for (genvar l = 0; l < LINES; l++) begin : g_check
+    queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+      !(new_entry[l] && !queue_pop[l] && queue_count[l] == COUNT_W'(QUEUE_DEPTH)));
   end
 
   // Line served this cycle
@@ -217,7 +261,7 @@ module txenc_bitx
   assign upd_line = s1_valid ? s1_line : refill_line;
   assign cur_window = window[upd_line];
   assign cur_fill = fill[upd_line];
-  assign head_valid = (queue_count[upd_line] != 2'd0);
+  assign head_valid = (queue_count[upd_line] != '0);
   assign head_data = queue[upd_line][0];
 
   // A chunk's byte count of 0 stands for a whole chunk

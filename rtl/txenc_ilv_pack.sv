@@ -7,6 +7,13 @@
 // the partial chunk itself is offered, with its byte count on ck_len, so that every byte
 // read reaches the bit extractor. A line may only read as many bytes as its credit, which
 // counts the free bytes of its queue and partial chunk less the bytes in flight.
+//
+// A byte's credit comes back about seven cycles after the choice that spends it, so at one
+// word a cycle some 56 bytes are in flight. At two tones a cycle a turn takes at most 29
+// bits a cycle and a queue of six chunks leaves ample lead. At four tones a cycle a turn
+// takes up to 58 bits a cycle; there ten chunks keep five or six queued for the line in turn
+// (one or two with six), enough to cover the two-part read of a last word that its framer
+// has not written to its end.
 
 module txenc_ilv_pack
   import txenc_pkg::*;
@@ -38,11 +45,12 @@ module txenc_ilv_pack
   output logic [LINES-1:0][2:0]      ck_len
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = (TONES_PER_CYCLE > 2) ? 10 : 6;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam logic [6:0] CREDIT_FULL = 7'(8 * DEPTH + 7);
 
   logic [LINES-1:0][DEPTH-1:0][63:0] chunk;
-  logic [LINES-1:0][2:0]             chunk_count;
+  logic [LINES-1:0][COUNT_W-1:0]     chunk_count;
   logic [LINES-1:0][55:0]            partial;
   logic [LINES-1:0][2:0]             partial_count;
 
@@ -114,9 +122,9 @@ module txenc_ilv_pack
   // Bytes above the count are cleared for the window's OR
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      offer_partial[l] = (chunk_count[l] == 3'd0) & dry[l] & (partial_count[l] != 3'd0)
+      offer_partial[l] = (chunk_count[l] == '0) & dry[l] & (partial_count[l] != 3'd0)
                        & (quiet[l] == 2'd3) & ~(ret_valid & (ret_line == 2'(l)));
-      ck_valid[l] = ((chunk_count[l] != 3'd0) | offer_partial[l]) & running[l] & line_en[l];
+      ck_valid[l] = ((chunk_count[l] != '0) | offer_partial[l]) & running[l] & line_en[l];
       ck_data[l] = chunk[l][0];
       ck_len[l] = 3'd0;
       if (offer_partial[l]) begin
@@ -136,9 +144,9 @@ module txenc_ilv_pack
     end else begin
       for (int l = 0; l < LINES; l++) begin
         logic       arrive;
-        logic [2:0] after_pop;
+        logic [COUNT_W-1:0] after_pop;
         arrive = ret_valid & (ret_line == 2'(l));
-        after_pop = chunk_count[l] - {2'd0, ck_pop[l]};
+        after_pop = chunk_count[l] - COUNT_W'(ck_pop[l]);
         if (!running[l]) begin
           chunk_count[l] <= '0;
           partial_count[l] <= '0;
@@ -147,7 +155,7 @@ module txenc_ilv_pack
           if (ck_pop[l] && offer_partial[l]) begin
             partial_count[l] <= '0;
           end else begin
-            chunk_count[l] <= after_pop + (arrive ? {1'b0, new_chunks} : 3'd0);
+            chunk_count[l] <= after_pop + (arrive ? COUNT_W'(new_chunks) : COUNT_W'(0));
             if (arrive) begin
               partial_count[l] <= total[2:0];
             end
@@ -162,16 +170,16 @@ module txenc_ilv_pack
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
       logic       arrive;
-      logic [2:0] after_pop;
+      logic [COUNT_W-1:0] after_pop;
       arrive = ret_valid & (ret_line == 2'(l));
-      after_pop = chunk_count[l] - {2'd0, ck_pop[l]};
+      after_pop = chunk_count[l] - COUNT_W'(ck_pop[l]);
       if (arrive) begin
         partial[l] <= rest;
       end
       for (int i = 0; i < DEPTH; i++) begin
-        if (arrive && new_chunks != 2'd0 && 3'(i) == after_pop) begin
+        if (arrive && new_chunks != 2'd0 && COUNT_W'(i) == after_pop) begin
           chunk[l][i] <= joined[63:0];
-        end else if (arrive && new_chunks == 2'd2 && 3'(i) == after_pop + 3'd1) begin
+        end else if (arrive && new_chunks == 2'd2 && COUNT_W'(i) == after_pop + COUNT_W'(1)) begin
           chunk[l][i] <= joined[127:64];
         end else if (ck_pop[l] && i < DEPTH - 1) begin
           chunk[l][i] <= chunk[l][i + 1];
@@ -182,7 +190,7 @@ module txenc_ilv_pack
 
   for (genvar l = 0; l < LINES; l++) begin : g_check
     chunk_room : assert property (@(posedge clk) disable iff (!rst_n)
-      !running[l] || chunk_count[l] <= 3'(DEPTH));
+      !running[l] || chunk_count[l] <= COUNT_W'(DEPTH));
   end
 
 endmodule

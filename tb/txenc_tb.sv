@@ -600,6 +600,7 @@ module txenc_tb;
   int ready_low_run[4];
   int feed_next = 0;
   bit feed_holding = 1'b0;
+  bit feed_slots = 1'b0;
   int feed_limit[4] = '{-1, -1, -1, -1};
   int accept_cycle[4][$];
 
@@ -611,6 +612,8 @@ module txenc_tb;
       return -1;
     for (int i = 0; i < 4; i++) begin
       l = (feed_next + i) % 4;
+      if (feed_slots && l != int'(cycle % 4))
+        continue;
       if (feed_mask[l] && (feed_mode == FEED_ALTERNATE || fr_ready[l] === 1'b1)
           && (feed_limit[l] < 0 || sent[l] < feed_limit[l]))
         return l;
@@ -2879,11 +2882,13 @@ module txenc_tb;
   endtask
 
   // Line 0's ring full: only line 0 is held back
-  // Four lines with the same settings, each framer offering a beat of its line
-  // whenever it is ready and no strobe: each line's ring, packer and bit
-  // extractor fill alike, so the lines must take the same framer bytes before
-  // their ready stays low, within the one beat that the registered ready may
-  // take after the ring's limit.
+  // Four lines with the same settings and no strobe, the framer offering each
+  // line a beat in every fourth cycle (its slot) while the line is ready: each
+  // line's ring, packer and bit extractor fill alike, so the lines must take the
+  // same framer bytes before their ready stays low, within the one beat that the
+  // registered ready lets past the ring's limit at one beat in four cycles. (A
+  // framer that gives a line a beat in every cycle once the other lines are full
+  // lets up to four beats past.)
   task automatic run_ring_fill_lines();
     int least;
     int most;
@@ -2893,9 +2898,11 @@ module txenc_tb;
     for (int l = 0; l < 4; l++)
       load_line(l, 252, 16, 1, 1, 256, COUNTS_MIXED);
     apb_flush();
+    feed_slots = 1'b1;
     set_lines(4'hf, 4'hf);
     wait_rings_full(4'hf, 40000);
     wait_cycles(200);
+    feed_slots = 1'b0;
     $display("ring fill: framer bytes taken by lines 0 to 3 with their rings full: %0d %0d %0d %0d", sent[0], sent[1],
              sent[2], sent[3]);
     least = sent[0];
@@ -3668,6 +3675,58 @@ module txenc_tb;
     clear_lines();
   endtask
 
+  // Line 0 alone at the settings of the plusargs pn, pr, pi, pd (N, R, I, D), pt
+  // tones of pc bits, with framer pauses: the framer stops at the end of symbol 0's
+  // data, and after symbol 0's turn it sends ps single beats pg cycles apart and
+  // then the rest of symbol 1. Staged, each symbol must take one cycle a beat.
+  // make pause-sweep runs it over many settings.
+  task automatic run_pause_probe();
+    string what = "pause probe";
+    int n = 138, r = 2, block = 5, depth = 1, tones = 234, bits = 15, gap = 32, singles = 3;
+    int feed;
+    void'($value$plusargs("pn=%d", n));
+    void'($value$plusargs("pr=%d", r));
+    void'($value$plusargs("pi=%d", block));
+    void'($value$plusargs("pd=%d", depth));
+    void'($value$plusargs("pt=%d", tones));
+    void'($value$plusargs("pc=%d", bits));
+    void'($value$plusargs("pg=%d", gap));
+    void'($value$plusargs("ps=%d", singles));
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    stall_limit = 3000;
+    clear_lines();
+    config_line(0, n, r, block, depth, tones);
+    load_order(0, tones, 1);
+    for (int i = 0; i < MAX_TONES; i++)
+      count_buffer[i] = i < tones ? 4'(bits) : 4'd0;
+    load_counts(0, tones);
+    apb_write(REG_PEND, 32'h1);
+    apb_flush();
+    feed_limit[0] = 0;
+    set_lines(4'h1, 4'h1);
+    feed = (model.staged_bytes(0, 1'b1) + 3) / 4 * 4;
+    $display("%s: N = %0d, R = %0d, I = %0d, D = %0d, P0 = %0d, %0d tones of %0d bits, %0d single beats %0d cycles apart",
+             what, n, r, block, depth, model.lines[0].p0, tones, bits, singles, gap);
+    feed_limit[0] = feed;
+    while (sent[0] < feed)
+      next_cycle();
+    wait_cycles(1000);
+    strobe(4'h1);
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'h1, what, "symbol 0");
+    feed = model.staged_bytes(0, 1'b0);
+    feed_after_turn(0, last_beats[0], gap, singles, feed);
+    while (sent[0] < feed)
+      next_cycle();
+    wait_cycles(500);
+    strobe(4'h0);
+    wait_symbol_done();
+    expect_one_beat_a_cycle(4'h1, what, "symbol 1");
+    check_status(4'h0, 1'b0);
+    clear_lines();
+  endtask
+
   // Four lines of 8,192 tones at N = 178, R = 2, I = 5, D = 1 (P0 = 4), counts of 15
   // but 31 tones of 14 bits, none among the first 32 or the last four: a symbol takes 118,749 bits and
   // leaves 19 bits of its last framer beat in the window, and n_in = 14,850 puts each
@@ -3813,7 +3872,7 @@ module txenc_tb;
                             "registers", "ring_full", "framer_stop", "framer_stop_interleaved", "framer_stop_short",
                             "framer_stop_parity", "framer_stop_offset", "framer_stop_codewords", "framer_stop_block",
                             "ring_margin", "ring_capacity", "ilv_rates", "gap_backpressure", "starved_line",
-                            "framer_pause", "framer_pause_lines", "ring_fill_lines"}))
+                            "framer_pause", "framer_pause_lines", "ring_fill_lines", "pause_probe"}))
       fail($sformatf("unknown test %s", test_name));
     run_go = 1'b1;
     wait (run_done);
@@ -3886,6 +3945,7 @@ module txenc_tb;
   `TXENC_RUN("starved_line", run_starved_line();)
   `TXENC_RUN("framer_pause", run_framer_pause();)
   `TXENC_RUN("framer_pause_lines", run_framer_pause_lines();)
+  `TXENC_RUN("pause_probe", run_pause_probe();)
   `undef TXENC_RUN
 
   // Watchdog
