@@ -251,6 +251,31 @@ ilv-sweep-cases:
 	@grep "^ilv-sweep: \(miss\|error\|FAIL\)" $(ILV_SWEEP_BAD)/sweep.log
 	@echo "ilv-sweep-cases: PASS: the sweep failed on the bad interleaver"
 
+# Bench at four tones a cycle, the mapper's planned width, which the RTL keeps
+# as a package parameter (the layout is built at two): the sign-off bench's
+# runs, the framer-pause cases and WIDE_SWEEP settings of test=pause_probe on
+# copies of Rev A's RTL and of Rev B's patched RTL; pause-sweep runs the same
+# settings at two tones a cycle. Each part builds its bench once in a folder of
+# its own.
+WIDE_SWEEP ?= 300
+WIDE_SEED ?= 1
+WIDE_BENCH = SIM_THREADS=$(THREADS) python3 scripts/wide_bench.py --threads $(THREADS) --sweep $(WIDE_SWEEP) \
+  --seed $(WIDE_SEED) --build "$(SIM_BUILD)" --run "$(SIM_BENCH)"
+
+.PHONY: wide-bench wide-bench-reva wide-bench-revb pause-sweep
+wide-bench: wide-bench-reva wide-bench-revb pause-sweep
+
+wide-bench-reva:
+	$(WIDE_BENCH) --width 4 --bench-runs --tests framer_pause,framer_pause_lines --out $(BUILD)/wide_bench/reva
+
+wide-bench-revb:
+	$(MAKE) --no-print-directory revb-rtl REVB=$(BUILD)/wide_bench/revb_copy
+	$(WIDE_BENCH) --design $(BUILD)/wide_bench/revb_copy/design.json --width 4 --bench-runs \
+	  --tests framer_pause,framer_pause_lines --out $(BUILD)/wide_bench/revb
+
+pause-sweep:
+	$(WIDE_BENCH) --width 2 --out $(BUILD)/wide_bench/width2
+
 # Cells kept for Rev B in STATUS, with their connections, in the placed design
 HOOKS_DEF ?= $(RESULTS)/3_place.def
 
@@ -374,11 +399,12 @@ check-tools:
 	@test -d $(PLATFORM_DIR) || { echo "check-tools: no ihp-sg13g2 platform in $(FLOW_HOME)"; exit 1; }
 	@test -d $(SRAM_DIR) || { echo "check-tools: no ihp-sg13g2 SRAM views in $(PDK_ROOT)"; exit 1; }
 
-# Every step runs, and the target fails if any of them failed. The three
+# Every step runs, and the target fails if any of them failed. The four
 # parts share no file and run side by side: the sign-off checks of Rev A and
 # of Rev B's patched copies, which spend most of their time compiling
-# simulation models on one thread each, and the flow to placement with the
-# checks on it. Each part's output is printed once all have ended.
+# simulation models on one thread each, the flow to placement with the
+# checks on it, and the bench at four tones a cycle with the pause sweep at
+# both widths. Each part's output is printed once all have ended.
 CI_LOGS := build/ci-logs
 
 ci:
@@ -389,9 +415,10 @@ ci:
 	  > $(CI_LOGS)/signoff-revb.log 2>&1; echo $$? > $(CI_LOGS)/signoff-revb.rc; } & \
 	{ $(MAKE) -k place check-resets check-resets-cases lec early check-floorplan check-hooks scan-sim xprop-sim check-base-layers-cases \
 	  > $(CI_LOGS)/flow.log 2>&1; echo $$? > $(CI_LOGS)/flow.rc; } & \
+	{ $(MAKE) -k wide-bench THREADS=4 WIDE_SWEEP=200 > $(CI_LOGS)/wide-bench.log 2>&1; echo $$? > $(CI_LOGS)/wide-bench.rc; } & \
 	wait; \
 	status=0; \
-	for part in signoff-reva signoff-revb flow; do \
+	for part in signoff-reva signoff-revb flow wide-bench; do \
 	  echo "== ci: $$part"; cat $(CI_LOGS)/$$part.log; \
 	  rc=$$(cat $(CI_LOGS)/$$part.rc 2>/dev/null || echo missing); \
 	  echo "== ci: $$part ended with status $$rc"; \
