@@ -752,3 +752,46 @@ The layouts of release 1.4 keep it.
      - test=starved_line's cases framer_pause and framer_pause_lines
        (also ``+test=`` alone). Both failed on release 1.4's RTL and pass
        on the mended RTL on both revisions (runs/framer_pause.rst).
+
+Defect at four tones a cycle in the RTL of release 1.5
+======================================================
+
+The defect below lies in the RTL of both revisions of release 1.5 at four
+tones a cycle, the width that the RTL keeps as a package parameter and that
+the layout does not build. It is mended in ``rtl/`` at commit 48b1dc5. At
+two tones a cycle that RTL synthesizes to the same netlists as release 1.5,
+so the layouts of release 1.5 stand for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 41
+     - At four tones a cycle a staged turn lost a cycle after its line's
+       framer had stopped at the end of the turn's data (framer_pause: 60
+       cycles for 59 beats; framer_pause_lines: 8,199 for 8,195) or had
+       paused between single beats (N = 240, R = 16, I = 8, D = 13, 2,000
+       tones of 15 bits: 501 cycles for 500 beats). The packer's six chunks
+       of credit were nearly all in flight at one word read a cycle, so the
+       line in turn kept one or two chunks queued and the last word's
+       two-part read came a cycle late; and a short last entry of the bit
+       extractor's queue could not be joined while the queue held three
+       entries, so the turn took it unjoined.
+     - medium (at the width that is not built)
+     - At four tones a cycle ``txenc_ilv_pack`` keeps ten chunks a line,
+       and ``txenc_bitx`` counts the grant's room in whole chunks, three at
+       most, with a fourth entry for the short bytes behind them. At two
+       tones a cycle both stay as they were. The specification states both
+       in its sections Banks, writes and reads, and Bit extraction and
+       trellis coding.
+     - ``make wide-bench``: at four tones a cycle the sign-off bench's
+       runs, framer_pause, framer_pause_lines and 300 settings of
+       test=pause_probe on both revisions, and the 300 settings at two.
+       On release 1.5's RTL 81 of 314 runs missed at four tones a cycle;
+       on the mended RTL all pass (runs/framer_pause.rst). CI runs it with
+       200 settings.

@@ -57,8 +57,9 @@ Data flow
        equation, plane select, output marks.
    * - Bit extractor
      - ``txenc_bitx``
-     - Chunk transit register and three-chunk queue per line, 128-bit window
-       and bit position per line, one pair a cycle at the current width.
+     - Chunk transit register and three-chunk queue per line (a fourth entry
+       for short bytes at width 4), 128-bit window and bit position per line,
+       one pair a cycle at the current width.
    * - Trellis
      - ``txenc_tcm``
      - Wei 16-state 4D code, one step per pair, termination at symbol end.
@@ -120,8 +121,11 @@ constant maps of all nine values of R). The width moves only the recursion
 and the mapper, about 2,100 logic cells, so we took 2, which comes nearer the
 estimate. No function was removed to approach it. At width 2 the design codes
 one pair a cycle, uses each table word over two cycles and fills output slots
-0 and 1 only. Width 4 codes two pairs a cycle and stays in the RTL. The
-measured figures in this specification are those of width 2. The RTL grew
+0 and 1 only. Width 4 codes two pairs a cycle and stays in the RTL, with
+deeper chunk queues where a turn's rate needs them (see Banks, writes and
+reads, and Bit extraction and trellis coding). The measured figures in this
+specification are those of width 2; ``make wide-bench`` runs the bench at
+width 4 as well. The RTL grew
 after the decision, through findings 10 to 14 of the design review and the
 interleaver's full-load change, and synthesized to 68,264 cells (62,153
 logic) for release 1.0, of which the full-load change added about 3,700 in
@@ -306,6 +310,14 @@ the bytes of the head word up to that end are read on their own once they are
 written, so that a chunk never waits for later positions. The packers of all
 lines are kept filled, the active line first, so the next line's first chunks
 are ready before its turn.
+
+A line reads only as many bytes as its credit: the free room of its packer,
+less the bytes of its reads in flight. A byte's credit returns about seven
+cycles after the read is chosen, when its chunk leaves for the bit
+extractor. Each packer holds six chunks at width 2, where a turn takes at
+most 29 bits a cycle, and ten at width 4, where it takes up to 58, so that
+the line in turn keeps chunks queued ahead of the bit extractor at either
+width.
 
 A line is dry when its framer has given the ring no byte for 15 cycles and
 its head word, the next word to read, is not written to its end. A dry line
@@ -664,7 +676,11 @@ a transit register into that line's queue of three chunks. A chunk that
 reaches a queue whose last entry is short fills that entry up to 64 bits,
 and only its remaining bytes take a new entry, so every entry but the last
 holds a whole chunk, and a refill of a line in its turn brings 64 bits
-whenever the queue holds two entries or more. The line in turn
+whenever the queue holds two entries or more. At width 4, where a turn takes
+up to 58 bits a cycle, a grant's room counts the whole chunks that the queue
+will hold, three at most, and a fourth entry takes the short bytes behind
+them, so a short last entry is joined before the line's turn reaches it. At
+width 2 the room counts entries. The line in turn
 refills its window from its queue in the cycle in which it takes bits. The
 other lines refill in cycles in which the sequencer's issue register is empty,
 which is the case between turns and between symbols. The trellis state of a
@@ -840,8 +856,8 @@ high, a symbol of four enabled lines of 8,192 tones takes 4 x 4,096 beats and
 three gap cycles at two tones a cycle, 16,387 cycles (74.9% of the symbol)
 from the first beat to the last. The gap after the last line falls after the
 symbol's last beat, so it does not count, and it has left the pipeline long
-before the next strobe. At four tones a cycle the symbol would take 8,195
-cycles (37.5%). Rev B drops the gaps and takes 16,384 cycles at the current
+before the next strobe. At four tones a cycle the symbol takes 8,195
+cycles (37.5%) in the bench at that width (``make wide-bench``). Rev B drops the gaps and takes 16,384 cycles at the current
 width.
 
 When the first enabled line is staged, a strobe at the port in cycle 0 gives

@@ -124,5 +124,79 @@ read in two parts, the 4 bytes up to the chunk end and two cycles later,
 dry, its 2 written bytes after it. The packer had no chunk to offer for a
 cycle while the first part returned, the queue ran empty three cycles
 later, and the window then held 22 bits for a beat of 56, which waited a
-cycle. Width 4 is not the built width, and this loss is listed in the
-README's known weaknesses, not mended.
+cycle. On release 1.5 this loss was listed as a known weakness, not
+mended; commit 48b1dc5 mends it (below).
+
+Mend at 4 tones a cycle
+-----------------------
+
+A sweep of ``test=pause_probe`` (line 0 alone, the framer stopping at the
+end of symbol 0's data, then single beats and the rest of symbol 1; added
+with the mend) at width 4 on release 1.5's RTL found 78 of 300 settings
+losing a cycle, 35 in symbol 0 and 43 in symbol 1. Traces of line 0 showed
+two causes.
+
+*Packer credit.* A line reads only as many bytes as its credit, the free
+room of its packer less its reads in flight, and a byte's credit returns
+about seven cycles after the read is chosen. With six chunks (55 bytes) and
+one word read a cycle, nearly all the credit was in flight: in
+``framer_pause`` the line in turn kept one or two chunks in its packer, its
+reads were held to one word a cycle by the credit, and the two-part read of
+the last word, which the framer had not written to its end, reached the
+window a cycle late. With ten chunks at width 4 the packer keeps five or six
+chunks during the turn and the symbol takes 59 cycles. (Eight chunks also
+passed both cases, with three or four queued and the last chunk reaching the
+queue in the cycle it was needed; ten were kept for the margin.)
+
+*Short last entry.* At N = 240, R = 16, I = 8, D = 13 (P0 = 91) and 2,000
+tones of 15 bits, symbol 1 took 501 cycles for 500 beats with ten chunks.
+At the strobe the window held 68 bits and the bit extractor's queue three
+entries, the last a short chunk of 4 bytes that the dry line had passed
+during the framer's pauses; the packer held ten whole chunks behind it, but
+the grant's room counted entries, so none could join it. The turn popped
+the two whole entries and then the short one, which the join left alone
+because the window was taking it, and the window held 54 bits for a beat of
+58. At width 4 the room now counts the whole chunks that the queue will
+hold after the cycle, three at most, and a fourth entry takes the short
+bytes behind them, so the short entry is joined before the turn reaches it.
+
+Both changes are parameters of ``TONES_PER_CYCLE``: at width 2 the packer
+keeps six chunks and the room counts entries, and synthesis of ``rtl/`` and
+of Rev B's patched RTL at commit 48b1dc5 gave the same netlists as release
+1.5 (SHA-256 ``d94a73c4...`` and ``4d0a349f...``).
+
+``make wide-bench`` (commit 2512289) runs, at width 4, the sign-off bench's
+twelve runs, ``framer_pause``, ``framer_pause_lines`` and 300 settings of
+``test=pause_probe`` from seed 1 on Rev A's RTL and on Rev B's patched copy,
+and the same 300 settings at width 2. The settings have K a multiple of 4,
+I and D coprime and the span within the ring beside a symbol's bytes. The
+runs in the working copy, at width 4 on Rev A's RTL with ``rtl/txenc_bitx.sv``
+and ``rtl/txenc_ilv_pack.sv`` taken from each commit:
+
+===============================  ================  ======================================
+RTL                              Runs passed       Misses
+===============================  ================  ======================================
+release 1.5 (commit c939a06)     233 of 314        framer_pause, framer_pause_lines,
+                                                   starved_line (its framer_pause
+                                                   follow-up), 78 settings
+ten chunks only                  297 of 314        17 settings, all in symbol 1
+joined short entry only          249 of 314        the three named runs, 62 settings
+both (commit 48b1dc5)            314 of 314        none
+===============================  ================  ======================================
+
+On commit 48b1dc5 Rev B's copy also passed 314 of 314 at width 4, and the
+300 settings passed at width 2 on both RTLs. Beside these, 1,000 settings
+from seed 3 passed at width 4 and 600 at width 2 in the sweep's first form,
+which also varied the number of single beats.
+
+At width 4 with ten chunks, ``test=ring_full`` first failed:
+``run_ring_fill_lines`` saw the four alike lines take 15,340, 15,344,
+15,344 and 15,356 framer bytes before their ready stayed low. The packers
+and bit extractors of all four lines were full alike and the rings differed
+by 16 bytes: line 3 had closed last, alone, and the bench's framer then gave
+it a beat in every cycle, so four beats passed its registered ready, where
+a line sharing the framer with the others lets one pass. The case now feeds
+each line in its own slot of four cycles; its lines then took 15,328 bytes
+each at width 2 and 15,340 to 15,344 at width 4, and the mutant that it
+was written for (line 2's ``count_next`` bit 0 stuck at 1, applied to a
+copy) still took 15,320 on line 2 at width 2 and failed.
