@@ -40,19 +40,22 @@ Revisions and status
      - ``signoff/txenc_revb.toml``
      - ``make views-revb``
 
-Both revisions of release 1.5 are signed off (runs/release_1_5.rst).
+Both revisions of release 1.6 are signed off (runs/release_1_6.rst).
 ``make signoff`` builds both from a clean checkout, runs the sign-off
 command on each with the same locked limits, and then runs the project's own
 checks on each. Rev B's configuration adds its own targets (a symbol of at
 most 16,384 cycles, and no cell added, removed, resized or moved) and a
 frozen table that holds it to Rev A's final layout. In a fresh clone ``make signoff``
-gave SIGNOFF PASS for both (runs/release_1_5.rst), Rev A with 29 checks
+gave SIGNOFF PASS for both (runs/release_1_6.rst), Rev A with 29 checks
 passed and Rev B with 30, the frozen table included, and every own check of
 each passed.
 
-Release 1.5 is a full-mask revision of both revisions. It mends a staged
-turn that lost a cycle when its line's framer had paused between beats
-(design review, finding 40). Release 1.4 had mended a stopped framer whose
+Release 1.6 has release 1.5's layouts: its RTL changes only at four tones a
+cycle, the width that the RTL keeps and the layout does not build, where it
+deepens the chunk packers and the bit extractor's queue (design review,
+finding 41). Release 1.5 was a full-mask revision of both revisions. It
+mended a staged turn that lost a cycle when its line's framer had paused
+between beats (finding 40). Release 1.4 had mended a stopped framer whose
 last bytes lay inside a 64-bit chunk, which stalled every line (finding 39),
 and release 1.3 eight defects of the RTL of releases 1.0 to 1.2 (findings 31
 to 38): the QAM points of odd bit counts and the trellis code, which now
@@ -66,7 +69,7 @@ also need the software workaround of the interface description (Erratum of
 release 1.0). The open items are listed in ``signoff/pending`` and at the
 end of these notes.
 
-.. list-table:: Final layouts of release 1.5, runs/release_1_5.rst
+.. list-table:: Final layouts of release 1.5, also release 1.6's, runs/release_1_5.rst
    :header-rows: 1
    :widths: 34 16 25 25
 
@@ -894,8 +897,8 @@ Open items
 ==========
 
 * The kit's extra DRC rules, which whole sign-off runs leave out at this
-  size: the README, section Release 1.5, states what ran on release 1.5's
-  layouts.
+  size: the README, sections Release 1.6 and Release 1.5, states what ran
+  on those layouts (the same layouts).
 * Global routing of release 1.5's Rev A overflows by 1,155 tracks, most of
   them in the west column between y = 1,250 and 1,500 um. Detailed routing
   clears it. The runs against the overflow are in runs/grt_west_column.rst,

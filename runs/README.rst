@@ -180,6 +180,11 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 `mutants`_ 5             cba1e47      mutant probes        --        --         --        --        --          --   --
 `ilv_sweep`_ 5           2e887ae      sweep, I = 2 misses  --        --         --        --        --          --   --
 `mutants`_ 6             028ab94      mutant check         --        --         --        --        --          --   --
+`framer_pause`_ 2        2512289      bench, width 4       --        --         --        --        --          --   --
+`release_1_6`_ A         2512289      make signoff         +0.322    0.00       +0.138    1,155     7.391       0    72,668 (66,649)
+`release_1_6`_ B         2512289      make signoff         +0.322    0.00       +0.138    1,155     7.391       0    72,520 (65,919)
+`release_1_6`_ rel A     2512289      sign-off (release)   +0.322    0.00       +0.138    1,155     7.391       0    72,668 (66,649)
+`release_1_6`_ rel B     2512289      sign-off (release)   +0.322    0.00       +0.138    1,155     7.391       0    72,520 (65,919)
 `ci_time`_                ac7a427      CI                   --        --         --        --        --          --   --
 =======================  ===========  ===================  ========  =========  ========  ========  ==========  ===  ================
 
@@ -233,3 +238,4 @@ Run                      Commit       Stage reached        WNS (ns)  TNS (ns)   
 .. _release_1_4: release_1_4.rst
 .. _framer_pause: framer_pause.rst
 .. _release_1_5: release_1_5.rst
+.. _release_1_6: release_1_6.rst

@@ -638,3 +638,18 @@ What such a cycle needs, worked out by hand from the RTL and not proved:
 
 So mutant 11 stays open: neither caught nor proved equal. The probes leave
 it open whether the block can reach that cycle at all.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the RTL only at four tones a cycle (design review,
+finding 41), and at two tones a cycle it synthesizes to release 1.5's
+netlist. ``run_ring_fill_lines`` now offers each line a beat only in its
+own slot of four cycles, since at four tones a cycle a line that closed
+last, fed in every cycle, let four beats past its registered ready
+(runs/framer_pause.rst). With the slots the four lines took 15,328 bytes
+each at two tones a cycle, and with survivor 31's mutant applied to a copy
+line 2 took 15,320 and the run failed, as before. ``make signoff`` on commit
+2512289 (runs/release_1_6.rst) left 27 of 30 and 20 of 20, survivors 2, 11
+and 28 on both revisions; ``make mutant-equiv`` was not run again, since
+the interleaver unit's RTL at two tones a cycle is unchanged.
