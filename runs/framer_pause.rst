@@ -67,7 +67,7 @@ turn has ended, then sends three single beats 28 cycles apart and the rest
 of symbol 1. Symbol 1's strobe comes 21,875 cycles after symbol 0's, with
 every line staged.
 
-The issue that reported the fault gave this case with 14 tones of 14 bits at
+The fault report gave this case with 14 tones of 14 bits at
 random places. On this bench that leaves 2 bits in the window, the six short
 chunks then fit, and the case passed on release 1.4's RTL. With 31 tones the
 window keeps 19 bits as in the first case, and the first version of the

@@ -3630,33 +3630,28 @@ module txenc_tb;
     feed_limit[l] = feed;
   endtask
 
-  // Line 0 alone at N = 138, R = 2, I = 5, D = 1 (P0 = 4) and 234 tones of 15 bits:
-  // every pair is coded, a beat takes 29 bits and the last two 27. The framer sends
-  // the 424 bytes that stage symbol 0 (n_in = 430), and after symbol 0 three single
-  // beats 32 cycles apart, each of which reaches the bit extractor as short chunks,
-  // then the rest of symbol 1. Staged, symbol 1 must take one cycle a beat.
-  task automatic run_framer_pause();
-    string what = "framer pause";
-    int feed;
-    feed_mode = FEED_HONOUR;
-    ready_mode = READY_ALWAYS;
-    stall_limit = 3000;
+  // Line 0 alone at N, R, I, D and the first tones tones of bits bits, every
+  // other line disabled, its framer held back
+  task automatic load_line0_alone(int n, int r, int block, int depth, int tones, int bits);
     clear_lines();
-
-    config_line(0, 138, 2, 5, 1, 234);
-    load_order(0, 234, 1);
+    config_line(0, n, r, block, depth, tones);
+    load_order(0, tones, 1);
     for (int i = 0; i < MAX_TONES; i++)
-      count_buffer[i] = i < 234 ? 4'd15 : 4'd0;
-    load_counts(0, 234);
+      count_buffer[i] = i < tones ? 4'(bits) : 4'd0;
+    load_counts(0, tones);
     apb_write(REG_PEND, 32'h1);
     apb_flush();
     feed_limit[0] = 0;
     set_lines(4'h1, 4'h1);
-    if (model.lines[0].p0 != 4 || (model.staged_bytes(0, 1'b1) + 3) / 4 != 106)
-      fail($sformatf("bench: %s: P0 = %0d and symbol 0 needs %0d framer bytes", what, model.lines[0].p0,
-                     model.staged_bytes(0, 1'b1)));
-    feed_limit[0] = 424;
-    while (sent[0] < 424)
+  endtask
+
+  // Line 0's framer sends feed bytes and stops; 1,000 cycles later symbol 0's
+  // strobe comes. After symbol 0's turn the framer sends singles single beats gap
+  // cycles apart and then the rest of symbol 1, and 500 cycles after its last byte
+  // symbol 1's strobe comes. Staged, each symbol must take one cycle a beat.
+  task automatic stop_then_pause_line0(string what, int feed, int gap, int singles);
+    feed_limit[0] = feed;
+    while (sent[0] < feed)
       next_cycle();
     wait_cycles(1000);
     strobe(4'h1);
@@ -3664,7 +3659,7 @@ module txenc_tb;
     expect_one_beat_a_cycle(4'h1, what, "symbol 0");
 
     feed = model.staged_bytes(0, 1'b0);
-    feed_after_turn(0, last_beats[0], 32, 3, feed);
+    feed_after_turn(0, last_beats[0], gap, singles, feed);
     while (sent[0] < feed)
       next_cycle();
     wait_cycles(500);
@@ -3675,15 +3670,31 @@ module txenc_tb;
     clear_lines();
   endtask
 
+  // Line 0 alone at N = 138, R = 2, I = 5, D = 1 (P0 = 4) and 234 tones of 15 bits:
+  // every pair is coded, a beat takes 29 bits and the last two 27. The framer sends
+  // the 424 bytes that stage symbol 0 (n_in = 430), and after symbol 0 three single
+  // beats 32 cycles apart, each of which reaches the bit extractor as short chunks,
+  // then the rest of symbol 1. Staged, symbol 1 must take one cycle a beat.
+  task automatic run_framer_pause();
+    string what = "framer pause";
+    feed_mode = FEED_HONOUR;
+    ready_mode = READY_ALWAYS;
+    stall_limit = 3000;
+    load_line0_alone(138, 2, 5, 1, 234, 15);
+    if (model.lines[0].p0 != 4 || (model.staged_bytes(0, 1'b1) + 3) / 4 != 106)
+      fail($sformatf("bench: %s: P0 = %0d and symbol 0 needs %0d framer bytes", what, model.lines[0].p0,
+                     model.staged_bytes(0, 1'b1)));
+    stop_then_pause_line0(what, 424, 32, 3);
+  endtask
+
   // Line 0 alone at the settings of the plusargs pn, pr, pi, pd (N, R, I, D), pt
   // tones of pc bits, with framer pauses: the framer stops at the end of symbol 0's
   // data, and after symbol 0's turn it sends ps single beats pg cycles apart and
   // then the rest of symbol 1. Staged, each symbol must take one cycle a beat.
-  // make pause-sweep runs it over many settings.
+  // make wide-bench and make pause-sweep run it over many settings.
   task automatic run_pause_probe();
     string what = "pause probe";
     int n = 138, r = 2, block = 5, depth = 1, tones = 234, bits = 15, gap = 32, singles = 3;
-    int feed;
     void'($value$plusargs("pn=%d", n));
     void'($value$plusargs("pr=%d", r));
     void'($value$plusargs("pi=%d", block));
@@ -3695,36 +3706,10 @@ module txenc_tb;
     feed_mode = FEED_HONOUR;
     ready_mode = READY_ALWAYS;
     stall_limit = 3000;
-    clear_lines();
-    config_line(0, n, r, block, depth, tones);
-    load_order(0, tones, 1);
-    for (int i = 0; i < MAX_TONES; i++)
-      count_buffer[i] = i < tones ? 4'(bits) : 4'd0;
-    load_counts(0, tones);
-    apb_write(REG_PEND, 32'h1);
-    apb_flush();
-    feed_limit[0] = 0;
-    set_lines(4'h1, 4'h1);
-    feed = (model.staged_bytes(0, 1'b1) + 3) / 4 * 4;
+    load_line0_alone(n, r, block, depth, tones, bits);
     $display("%s: N = %0d, R = %0d, I = %0d, D = %0d, P0 = %0d, %0d tones of %0d bits, %0d single beats %0d cycles apart",
              what, n, r, block, depth, model.lines[0].p0, tones, bits, singles, gap);
-    feed_limit[0] = feed;
-    while (sent[0] < feed)
-      next_cycle();
-    wait_cycles(1000);
-    strobe(4'h1);
-    wait_symbol_done();
-    expect_one_beat_a_cycle(4'h1, what, "symbol 0");
-    feed = model.staged_bytes(0, 1'b0);
-    feed_after_turn(0, last_beats[0], gap, singles, feed);
-    while (sent[0] < feed)
-      next_cycle();
-    wait_cycles(500);
-    strobe(4'h0);
-    wait_symbol_done();
-    expect_one_beat_a_cycle(4'h1, what, "symbol 1");
-    check_status(4'h0, 1'b0);
-    clear_lines();
+    stop_then_pause_line0(what, (model.staged_bytes(0, 1'b1) + 3) / 4 * 4, gap, singles);
   endtask
 
   // Four lines of 8,192 tones at N = 178, R = 2, I = 5, D = 1 (P0 = 4), counts of 15
